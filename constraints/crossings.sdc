@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# crossings.sdc
+# Asynchronous inputs and clock-domain crossing bounds
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Asynchronous inputs and clock-domain crossings
+# ============================================================================
+
+set reset_inputs [get_ports {dsp_rst_n tap_rst_n reg_rst_n}]
+
+# Resets are asynchronous pins that enter two-flop synchronizers, so they are
+# bounded to one dsp_clk period instead of being timed against a clock
+set_max_delay 941.0 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Swap request and held index into the dsp_clk synchronizer and bank logic.
+# The index is stable from before the request rises until the acknowledge returns.
+set_max_delay 941.0 -ignore_clock_latency -from [get_clocks tap_clk] -to [get_clocks dsp_clk]
+set_false_path -hold -from [get_clocks tap_clk] -to [get_clocks dsp_clk]
+
+# Active-bank bits and the swap acknowledge into tap_clk synchronizers
+set_max_delay 941.0 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks tap_clk]
+set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks tap_clk]
+
+# Gray event counts and active-bank bits into reg_clk synchronizers
+set_max_delay 941.0 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks reg_clk]

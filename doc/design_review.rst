@@ -1,0 +1,136 @@
+=========================
+Stallion-EQ Design Review
+=========================
+
+1. Review of the plan
+=====================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked only from the requirements and the plan. They worked concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below is a fault shown with its failing case.
+The plan was fixed before the specification was written, and the Stallion-EQ
+Specification and Stallion-EQ Interface carry the fixes.
+
+A finding is serious when the failing case breaks a function or a target, and
+minor when it breaks a test or a margin that a small change restores. A finding
+is open until the run that shows its figure has passed. The table below gives
+the findings.
+
+===  ========  ========================================  ========================================  ==============================  ====================
+#    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
+===  ========  ========================================  ========================================  ==============================  ====================
+R1   serious   Eight register stages, E0 to E7, lay      Carry-propagate add, shift and            latency_cycles on every bench   Fixed
+               between the pins, so the latency was 8    saturation share the stage ahead of the   run, with goals of 8 or less
+               cycles and not the 7 stated, with         output registers, and the rounding        and a spread of 0
+               nothing in reserve. A testbench written   constant enters the carry-save tree.
+               to 7 fails, and any added stage breaks    Seven stages give a latency of 7 with
+               the limit of 8.                           one cycle in reserve, and the counting
+                                                         rule is stated (Specification, section
+                                                         3).
+R2   serious   A lane 1 parity error lasting one         Events are counted on dsp_clk in Gray     test=parity (one error, two in  Fixed
+               dsp_clk cycle gives a 0.94 ns sticky      code and synchronized bit by bit. STATUS  consecutive cycles),
+               pulse that a 10 ns reg_clk synchronizer   bit 1 reads 1 while the count differs     test=clear_read, test=counts
+               catches about one time in ten. A sticky   from a base saved on reg_clk, so a clear  (swap count across 127 to 128)
+               bit held on dsp_clk cannot be cleared     needs no transfer back (Interface,
+               from reg_clk. A binary swap count         section 6.3).
+               synchronized bit by bit can read 15 or 0
+               between 7 and 8.
+R3   minor     Samples were registered in each slice     Each eq_row_mac registers its lane's 48   test=back_to_back (consecutive  Fixed
+               only at E2, so at E3 the coefficients of  sample bits at E3 with the coefficients,  vectors with different
+               vector A met the samples of vector B      768 flops that are in the estimate.       matrices)
+               when two vectors followed each other.
+R4   serious   tap_rst_n alone, with subcarrier 6        A reset of one domain alone never         test=resets_alone (tap reset    Fixed
+               active in bank 1, cleared                 changes which matrix is read.             in mid-traffic with bank 1
+               active_bank[6]. Traffic then read bank 0  active_bank on dsp_clk is the only copy   active, against the model),
+               for microseconds, and for 4 to 6 ns,      and is cleared only by dsp_rst_n and      test=write_after_swap
+               until the tap-side copy cleared, writes   tap_rst_n together. The tap side takes
+               hit the bank being read.                  the shadow bank from synchronized bits,
+                                                         and a swap completes only when the
+                                                         synchronized bit shows the flip.
+R5   serious   dsp_rst_n clearing a Gray count changes   Counts are not cleared by dsp_rst_n       test=resets_alone (counts read  Fixed
+               several bits at once (0xC000 to 0), so a  alone, and the register file reports      during and right after
+               reg_clk sample can decode to 65,535, and  them relative to a base saved on          dsp_rst_n)
+               the same jump sets the parity status bit  reg_clk.
+               falsely.
+R6   minor     The dsp_rst_n synchronizer can release    Vectors in the first two cycles after     test=first_access (first        Fixed
+               one cycle late in silicon, so a vector    release are ignored, the third may go     accepted transfer after each
+               in the first cycle after release is       either way, and every vector from the     reset)
+               served or dropped at random while         fourth is served (Interface, section 8).
+               simulation always serves it.
+R7   minor     In scan shift the flops driving the       Macro read and write enables are held     Scan shift simulation through   Fixed
+               macro write inputs shift pattern data     low while scan_en is high. Synchronizer   every chain, sign-off
+               and write all 16 macros in every cycle.   stages are stitched next to each other    crossings in shift mode, scan
+               Stitching by location could end a chain   and no chain ends on a first stage. The   check in CI
+               on the first stage of a synchronizer.     matrices are reloaded after scan test.
+R8   serious   A 10 to 12 um channel between a slice's   An 18 um channel holds 14 um of rows.     Floorplan check in CI (keep-    Fixed
+               macros, and the gaps between pairs, left  The gaps carry a placement blockage.      outs, macro orientation),
+               no tapped rows after 2 um halos. The      Input staging and the clock root sit      placed utilization and
+               crossbar, the coefficient registers,      below the macro band. Utilization is      legalization displacement from
+               input staging and the macro hold buffers  judged on the row area as well            the placement flow run
+               had no sites, and the remaining rows ran  (Specification, sections 8 and 11.2).
+               at 56 to 75%.
+R9   serious   2,272 macro inputs each need 50 ps of     wmask_in is tied high, which leaves       Hold buffer count and FF hold   Open for the hold
+               hold at FF. A flop at zero skew gives     1,248 inputs. Macro clock pins may        slack after the clock tree,     count, shown by the
+               about 29 ps, so each input needed 3 to 6  arrive up to 40 ps early within the 80    sign-off slack at FF            post-tree repair run
+               buffers, 6,800 to 13,600 cells that were  ps skew. About 3,700 hold buffers are in
+               neither budgeted nor given rows.          the estimate, with rows at the channel
+                                                         mouths.
+R10  serious   A 72 um tall block holds one or two rows  Feed points lie in two rows, 16 um and    Sign-off IR check with those    Open, shown by the
+               of 40 um feed points depending on the     56 um above the south core edge, on a 40  sources, strap share script     sign-off IR check on
+               grid offset. With one row the IR drop is  um pitch per net. Each lands on an M7                                     the routed database
+               2.6 to 3.8% against 3%, and feed points   strap of its own net, whose 8 um pitch
+               can miss a strap of their net.            divides 40 um, and the points are the
+                                                         sign-off power sources (Specification,
+                                                         section 10).
+R11  serious   The kit's macro Liberty holds             The flow makes a run-time copy of the     Sign-off power check, with      Open, shown by the
+               placeholder clock-pin power of 1.345 pJ   macro Liberty without its power groups    macro power equal to 16 x 2 mW  sign-off power check
+               an edge, 2.86 mW on rclk at 1.0625 GHz    and names it as the macro's Liberty, so                                   on the final netlist
+               and 1.35 mW on wclk. Sign-off adds it to  the locked 2 mW is what counts.
+               the 2 mW per macro, so each macro counts
+               4 to 6 mW.
+R12  minor     The 72 um outline height is 266.7 rows    The core height is a whole number of      Floorplan check in CI           Fixed
+               of 0.27 um.                               rows and the width a whole number of
+                                                         0.054 um sites. The first outline is 275
+                                                         rows by 6,875 sites (Specification,
+                                                         section 11.2).
+===  ========  ========================================  ========================================  ==============================  ====================
+
+The review found the following clean: lane steering in every combination of
+valids and parities, the active-bank lookup, the macro read and crossbar timing,
+the word layout and port bit order, the 17-bit sum, the identity case, swap
+atomicity with the two-cycle acknowledge delay, the 180 um broadcast, both
+compressor stages, and the input and output windows.
+
+2. Later review of the plan
+===========================
+
+A later reading of the plan, with no simulation, found three more cases. The
+table below gives them in the same form.
+
+===  ========  ========================================  ========================================  ==============================  ====================
+#    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
+===  ========  ========================================  ========================================  ==============================  ====================
+L1   serious   The insertion delay was only capped at    The insertion delay target is two-sided,  Clock script and port check     Open, measured after
+               350 ps. A tree at 290 ps, with both       350 ps with a tolerance of +0/-30 ps at   after the clock tree            the clock tree run
+               neighbours at 350 ps, captures the north  SS. The project's port check also times
+               inputs 60 ps early, which leaves 478 ps   the ports against neighbour clocks at
+               instead of 538 ps for the E0 path. It     350 ps (Specification, sections 9 and
+               also launches the south outputs 60 ps     11.4).
+               early, so the neighbour's hold needs 68
+               ps of minimum output delay.
+L2   serious   A tap reset during a swap of subcarrier   The held index register has no reset and  test=tap_reset_swap (tap reset  Fixed
+               6 clears the held index to 0 while the    loads only when a new request is          in each cycle of a swap)
+               receiver still samples it, so             launched. The minimum tap reset of 32 ns
+               active_bank[0] flips instead of           lets a receiver that has seen the
+               active_bank[6].                           request finish and return to idle
+                                                         (Specification, section 6).
+L3   serious   dsp_rst_n and tap_rst_n asserted          Counters are cleared only while all       test=resets_pairs               Fixed
+               together with reg_rst_n high would clear  three resets are asserted. The register
+               the counters under bases saved earlier.   file is then in reset and its bases
+               A count would then read (0 - base)        follow the counts.
+               modulo 65,536, for example 65,526 after
+               10 events, and several Gray bits would
+               change at once at a synchronizer.
+===  ========  ========================================  ========================================  ==============================  ====================
