@@ -15,61 +15,66 @@ Specification and Stallion-EQ Interface carry the fixes.
 
 A finding is serious when the failing case breaks a function or a target, and
 minor when it breaks a test or a margin that a small change restores. A finding
-is open until the run that shows its figure has passed. The table below gives
-the findings.
+is open until the run that shows its figure has passed. Bench runs are named as
+in the Stallion-EQ Specification, section 15, and every one of them passed on
+the RTL at commit ffd701a. The table below gives the findings.
 
 ===  ========  ========================================  ========================================  ==============================  ====================
 #    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
 ===  ========  ========================================  ========================================  ==============================  ====================
-R1   serious   Eight register stages, E0 to E7, lay      Carry-propagate add, shift and            latency_cycles on every bench   Fixed
-               between the pins, so the latency was 8    saturation share the stage ahead of the   run, with goals of 8 or less
-               cycles and not the 7 stated, with         output registers, and the rounding        and a spread of 0
+R1   serious   Eight register stages, E0 to E7, lay      Carry-propagate add, shift and            FIGURE latency_cycles in every  Fixed, latency 7 in
+               between the pins, so the latency was 8    saturation share the stage ahead of the   bench run, with goals of 8 or   every bench run on
+               cycles and not the 7 stated, with         output registers, and the rounding        less and a spread of 0          the RTL
                nothing in reserve. A testbench written   constant enters the carry-save tree.
                to 7 fails, and any added stage breaks    Seven stages give a latency of 7 with
                the limit of 8.                           one cycle in reserve, and the counting
                                                          rule is stated (Specification, section
                                                          3).
-R2   serious   A lane 1 parity error lasting one         Events are counted on dsp_clk in Gray     test=parity (one error, two in  Fixed
-               dsp_clk cycle gives a 0.94 ns sticky      code and synchronized bit by bit. STATUS  consecutive cycles),
-               pulse that a 10 ns reg_clk synchronizer   bit 1 reads 1 while the count differs     test=clear_read, test=counts
-               catches about one time in ten. A sticky   from a base saved on reg_clk, so a clear  (swap count across 127 to 128)
-               bit held on dsp_clk cannot be cleared     needs no transfer back (Interface,
-               from reg_clk. A binary swap count         section 6.3).
-               synchronized bit by bit can read 15 or 0
+R2   serious   A lane 1 parity error lasting one         Events are counted on dsp_clk in Gray     test=registers (one error, two  Fixed
+               dsp_clk cycle gives a 0.94 ns sticky      code and synchronized bit by bit. STATUS  in consecutive cycles, each
+               pulse that a 10 ns reg_clk synchronizer   bit 1 reads 1 while the count differs     clear followed at once by a
+               catches about one time in ten. A sticky   from a base saved on reg_clk, so a clear  read), test=swap (swap count
+               bit held on dsp_clk cannot be cleared     needs no transfer back (Interface,        across 127 to 128),
+               from reg_clk. A binary swap count         section 6.3).                             test=counters (every count
+               synchronized bit by bit can read 15 or 0                                            through its wrap)
                between 7 and 8.
-R3   minor     Samples were registered in each slice     Each eq_row_mac registers its lane's 48   test=back_to_back (consecutive  Fixed
-               only at E2, so at E3 the coefficients of  sample bits at E3 with the coefficients,  vectors with different
-               vector A met the samples of vector B      768 flops that are in the estimate.       matrices)
-               when two vectors followed each other.
-R4   serious   tap_rst_n alone, with subcarrier 6        A reset of one domain alone never         test=resets_alone (tap reset    Fixed
-               active in bank 1, cleared                 changes which matrix is read.             in mid-traffic with bank 1
+R3   minor     Samples were registered in each slice     Each eq_row_mac registers its lane's      test=golden (one record a       Fixed
+               only at E2, so at E3 the coefficients of  samples again at E3 with the              cycle), test=workload (full
+               vector A met the samples of vector B      coefficients, as 72 bits of radix-4       rate over all 64 matrices)
+               when two vectors followed each other.     Booth digits, 1,152 flops at LANES = 2
+                                                         that are in the synthesized count.
+R4   serious   tap_rst_n alone, with subcarrier 6        A reset of one domain alone never         test=reset_alone (tap reset in  Fixed
+               active in bank 1, cleared                 changes which matrix is read.             mid-traffic with bank 1
                active_bank[6]. Traffic then read bank 0  active_bank on dsp_clk is the only copy   active, against the model),
-               for microseconds, and for 4 to 6 ns,      and is cleared only by dsp_rst_n and      test=write_after_swap
-               until the tap-side copy cleared, writes   tap_rst_n together. The tap side takes
-               hit the bank being read.                  the shadow bank from synchronized bits,
+               for microseconds, and for 4 to 6 ns,      and is cleared only by dsp_rst_n and      test=swap (a write in the
+               until the tap-side copy cleared, writes   tap_rst_n together. The tap side takes    first cycle after a swap
+               hit the bank being read.                  the shadow bank from synchronized bits,   completes)
                                                          and a swap completes only when the
                                                          synchronized bit shows the flip.
-R5   serious   dsp_rst_n clearing a Gray count changes   Counts are not cleared by dsp_rst_n       test=resets_alone (counts read  Fixed
+R5   serious   dsp_rst_n clearing a Gray count changes   Counts are not cleared by dsp_rst_n       test=reset_alone (counts read   Fixed
                several bits at once (0xC000 to 0), so a  alone, and the register file reports      during and right after
                reg_clk sample can decode to 65,535, and  them relative to a base saved on          dsp_rst_n)
                the same jump sets the parity status bit  reg_clk.
                falsely.
-R6   minor     The dsp_rst_n synchronizer can release    Vectors in the first two cycles after     test=first_access (first        Fixed
-               one cycle late in silicon, so a vector    release are ignored, the third may go     accepted transfer after each
-               in the first cycle after release is       either way, and every vector from the     reset)
-               served or dropped at random while         fourth is served (Interface, section 8).
-               simulation always serves it.
-R7   minor     In scan shift the flops driving the       Macro read and write enables are held     Scan shift simulation through   Fixed
-               macro write inputs shift pattern data     low while scan_en is high. Synchronizer   every chain, sign-off
-               and write all 16 macros in every cycle.   stages are stitched next to each other    crossings in shift mode, scan
-               Stitching by location could end a chain   and no chain ends on a first stage. The   check in CI
-               on the first stage of a synchronizer.     matrices are reloaded after scan test.
-R8   serious   A 10 to 12 um channel between a slice's   An 18 um channel holds 14 um of rows.     Floorplan check in CI (keep-    Fixed
-               macros, and the gaps between pairs, left  The gaps carry a placement blockage.      outs, macro orientation),
-               no tapped rows after 2 um halos. The      Input staging and the clock root sit      placed utilization and
-               crossbar, the coefficient registers,      below the macro band. Utilization is      legalization displacement from
-               input staging and the macro hold buffers  judged on the row area as well            the placement flow run
-               had no sites, and the remaining rows ran  (Specification, sections 8 and 11.2).
+R6   minor     The dsp_rst_n synchronizer can release    Vectors in the first two cycles after     test=reset_alone (vectors       Fixed
+               one cycle late in silicon, so a vector    release are ignored, the third may go     around the dsp_rst_n release,
+               in the first cycle after release is       either way, and every vector from the     a register access in the first
+               served or dropped at random while         fourth is served (Interface, section 8).  cycle after reg_rst_n), the
+               simulation always serves it.                                                        first tap transfer after each
+                                                                                                   tap reset in test=reset_alone
+                                                                                                   and test=reset_swap
+R7   minor     In scan shift the flops driving the       Macro read and write enables are held     test=scan (a shift with writes  Open. test=scan
+               macro write inputs shift pattern data     low while scan_en is high. Synchronizer   offered leaves both banks       passed. The chain
+               and write all 16 macros in every cycle.   stages are stitched next to each other    unchanged), scan shift          simulation waits for
+               Stitching by location could end a chain   and no chain ends on a first stage. The   simulation through every        scan stitching.
+               on the first stage of a synchronizer.     matrices are reloaded after scan test.    chain, sign-off crossings in
+                                                                                                   shift mode, scan check in CI
+R8   serious   A 10 to 12 um channel between a slice's   An 18 um channel holds 14 um of rows.     Floorplan check in CI (keep-    Open, for the CI
+               macros, and the gaps between pairs, left  The gaps carry a placement blockage.      outs, macro orientation),       floorplan check and
+               no tapped rows after 2 um halos. The      Input staging and the clock root sit      placed utilization and          the legalization
+               crossbar, the coefficient registers,      below the macro band. Utilization is      legalization displacement from  figures. The first
+               input staging and the macro hold buffers  judged on the row area as well            the placement flow run          placement run uses
+               had no sites, and the remaining rows ran  (Specification, sections 8 and 11.2).                                     47% of the row area.
                at 56 to 75%.
 R9   serious   2,272 macro inputs each need 50 ps of     wmask_in is tied high, which leaves       Hold buffer count and FF hold   Open for the hold
                hold at FF. A flop at zero skew gives     1,248 inputs. Macro clock pins may        slack after the clock tree,     count, shown by the
@@ -80,7 +85,7 @@ R9   serious   2,272 macro inputs each need 50 ps of     wmask_in is tied high, 
 R10  serious   A 72 um tall block holds one or two rows  Feed points lie in two rows, 16 um and    Sign-off IR check with those    Open, shown by the
                of 40 um feed points depending on the     56 um above the south core edge, on a 40  sources, strap share script     sign-off IR check on
                grid offset. With one row the IR drop is  um pitch per net. Each lands on an M7                                     the routed database
-               2.6 to 3.8% against 3%, and feed points   strap of its own net, whose 8 um pitch
+               2.6 to 3.8% against 3%, and feed points   strap of its own net, whose 10 um pitch
                can miss a strap of their net.            divides 40 um, and the points are the
                                                          sign-off power sources (Specification,
                                                          section 10).
@@ -90,11 +95,11 @@ R11  serious   The kit's macro Liberty holds             The flow makes a run-ti
                and 1.35 mW on wclk. Sign-off adds it to  the locked 2 mW is what counts.
                the 2 mW per macro, so each macro counts
                4 to 6 mW.
-R12  minor     The 72 um outline height is 266.7 rows    The core height is a whole number of      Floorplan check in CI           Fixed
-               of 0.27 um.                               rows and the width a whole number of
-                                                         0.054 um sites. The first outline is 275
-                                                         rows by 6,875 sites (Specification,
-                                                         section 11.2).
+R12  minor     The 72 um outline height is 266.7 rows    The core height is a whole number of      Floorplan check in CI           Fixed on the first
+               of 0.27 um.                               rows and the width a multiple of eight                                    floorplan run
+                                                         0.054 um sites, so every slice is whole.
+                                                         The first floorplan is 231 rows by 5,776
+                                                         sites (Specification, section 11.2).
 ===  ========  ========================================  ========================================  ==============================  ====================
 
 The review found the following clean: lane steering in every combination of
@@ -120,15 +125,16 @@ L1   serious   The insertion delay was only capped at    The insertion delay tar
                also launches the south outputs 60 ps     11.4).
                early, so the neighbour's hold needs 68
                ps of minimum output delay.
-L2   serious   A tap reset during a swap of subcarrier   The held index register has no reset and  test=tap_reset_swap (tap reset  Fixed
-               6 clears the held index to 0 while the    loads only when a new request is          in each cycle of a swap)
-               receiver still samples it, so             launched. The minimum tap reset of 32 ns
-               active_bank[0] flips instead of           lets a receiver that has seen the
-               active_bank[6].                           request finish and return to idle
-                                                         (Specification, section 6).
-L3   serious   dsp_rst_n and tap_rst_n asserted          Counters are cleared only while all       test=resets_pairs               Fixed
-               together with reg_rst_n high would clear  three resets are asserted. The register
-               the counters under bases saved earlier.   file is then in reset and its bases
+L2   serious   A tap reset during a swap of subcarrier   The held index register has no reset and  test=reset_swap (tap reset in   Fixed
+               6 clears the held index to 0 while the    loads only when a new request is          each cycle of a swap)
+               receiver still samples it, so             launched, never at an edge in tap
+               active_bank[0] flips instead of           reset. The minimum tap reset of 32 ns
+               active_bank[6].                           lets a receiver that has seen the
+                                                         request finish and return to idle
+                                                         (Specification, sections 5.2 and 6).
+L3   serious   dsp_rst_n and tap_rst_n asserted          Counters are cleared only while all       test=reset_pairs (every pair    Fixed
+               together with reg_rst_n high would clear  three resets are asserted. The register   and all three at their minimum
+               the counters under bases saved earlier.   file is then in reset and its bases       overlap)
                A count would then read (0 - base)        follow the counts.
                modulo 65,536, for example 65,526 after
                10 events, and several Gray bits would

@@ -68,7 +68,8 @@ tap_wr_valid    in   1      tap_clk   input 1.0 ns   A row write is offered
 tap_wr_index    in   6      tap_clk   input 1.0 ns   Subcarrier of the row
 tap_wr_row      in   3      tap_clk   input 1.0 ns   Row k of the matrix
 tap_wr_data     in   64     tap_clk   input 1.0 ns   Coefficients c_k0 to c_k7 of the row
-tap_wr_ready    out  1      tap_clk   output 1.0 ns  A write is accepted at this edge if offered
+tap_wr_ready    out  1      tap_clk   output 1.0 ns  A write is accepted at this edge if offered.
+                                                     Equal to tap_swap_ready.
 tap_swap_valid  in   1      tap_clk   input 1.0 ns   A swap is requested
 tap_swap_index  in   6      tap_clk   input 1.0 ns   Subcarrier to swap
 tap_swap_ready  out  1      tap_clk   output 1.0 ns  A swap is accepted at this edge if offered
@@ -129,9 +130,9 @@ A vector is captured on the dsp_clk edge at which its in_valid bit is high (edge
 n). Its result is driven after edge n + 6 and is sampled by the next block at
 edge n + 7, so the latency is 7 cycles, fixed. out_valid, out_index and out_data
 of the lane change together. While out_valid of a lane is low, its out_index and
-out_data hold their last values. Before the first valid output after power-up
-they are undefined. There is no back-pressure, and every lane can carry a vector
-in every cycle.
+out_data hold their last values, also through dsp_rst_n. Before the first valid
+output after power-up they are undefined. There is no back-pressure, and every
+lane can carry a vector in every cycle.
 
 Output k equals sat8((c_k0 x_0 + ... + c_k7 x_7 + 8) >>> 4), with the 17-bit sum,
 arithmetic shift and saturation of the Stallion-EQ Specification, section 2. The
@@ -177,6 +178,7 @@ The tap port transfers on tap_clk edges. Its rules are:
 * Apart from an outstanding swap and the reset cycles of section 8, both
   readies are high.
 * The readies are register outputs and never depend on this cycle's inputs.
+  Both are driven by one register, so they are always equal.
 * An offered transfer may be held or withdrawn while its ready is low. It has no
   effect until it transfers.
 
@@ -233,10 +235,12 @@ outputs only after the next swap of that subcarrier.
 ------------
 
 The requester raises reg_req with reg_write, reg_addr and reg_wdata stable, and
-holds all four until it samples reg_ack high. The block samples reg_req at each
-reg_clk edge. At the first edge at which it sees reg_req high, outside reset and
+holds all four until it samples reg_ack high. The register file samples reg_req,
+reg_write, reg_addr and reg_wdata at each reg_clk edge directly, with no input
+register. At the first edge at which it sees reg_req high, outside reset and
 not in the cycle right after an acknowledge, it accepts the request. It then
-performs a write, or latches the read data, and sets reg_ack for one cycle.
+performs a write, or latches the read data, and sets reg_ack for the following
+cycle.
 reg_rdata carries the read data in the acknowledge cycle and is 0 in every
 other cycle. It is also 0 in the acknowledge cycle of a write.
 
@@ -260,9 +264,11 @@ transfer every two reg_clk cycles.
 6.2 Register map
 ----------------
 
-Addresses are byte addresses. Only the addresses below are mapped. Every other
-address, including any with reg_addr[1:0] not 0, reads 0, ignores writes and is
-acknowledged. Writes to read-only registers are ignored. Bits not listed read 0.
+Addresses are byte addresses and all 12 bits are decoded. Only the addresses
+below are mapped. Every other address, including any with reg_addr[1:0] not 0
+and any that differs from a mapped one in a high bit (0x400, for example), reads
+0, ignores writes and is acknowledged. Writes to read-only registers are
+ignored. Bits not listed read 0.
 The table below gives the map and the value that each register reads after the
 power-up reset.
 
@@ -273,10 +279,12 @@ Address  Name           Access  After reset   Content
                                               (0x5345_0101 at LANES = 1)
 0x004    STATUS         RW1C    0x0000_0000   Bit 1 is the lane 1 parity error. It reads 1
                                               while PARITY_COUNT1 is not 0. Writing 1 to bit 1
-                                              clears PARITY_COUNT1.
+                                              clears PARITY_COUNT1. Other bits are ignored.
 0x008    CLEAR          WO      0x0000_0000   Writing 1 to bit 0 clears SAT_COUNT0, bit 1
                                               SAT_COUNT1, bit 2 SWAP_COUNT, bit 3
-                                              PARITY_COUNT1. Reads 0.
+                                              PARITY_COUNT1. Several bits may be set in one
+                                              write, and their counts clear at the same edge.
+                                              Reads 0.
 0x010    PARITY_COUNT1  RO      0x0000_0000   [15:0] lane 1 vectors dropped for parity
 0x014    SAT_COUNT0     RO      0x0000_0000   [15:0] lane 0 vectors with a clipped output
 0x018    SAT_COUNT1     RO      0x0000_0000   [15:0] lane 1 vectors with a clipped output
@@ -286,8 +294,8 @@ Address  Name           Access  After reset   Content
 0x024    ACTIVE_BANK1   RO      0x0000_0000   Bit i is the active bank of subcarrier 32 + i
 =======  =============  ======  ============  ==============================================
 
-At LANES = 1, PARITY_COUNT1, SAT_COUNT1 and STATUS bit 1 read 0, and CLEAR bits
-1 and 3 have no effect.
+At LANES = 1, SAT_COUNT1 reads 0 and CLEAR bit 1 is ignored. PARITY_COUNT1 and
+STATUS bit 1 stay 0, because a single lane has no parity error.
 
 6.3 Counts
 ----------
@@ -345,8 +353,10 @@ Register read racing a swap          ACTIVE_BANK may show the bit before or afte
 Clear racing an event                Order free. The event is either inside the base and not counted, or
                                      after it and counted. A CLEAR bit and STATUS bit 1 have the same
                                      effect on PARITY_COUNT1.
-Joint reset of dsp_rst_n and         Every subcarrier reads bank 0 from the clear on. ACTIVE_BANK reads 0.
-tap_rst_n                            SWAP_COUNT is unchanged.
+Joint reset of dsp_rst_n and         Every subcarrier reads bank 0 from the clear on, with whatever bank 0
+tap_rst_n                            holds. A write accepted just before the tap reset may still land.
+                                     ACTIVE_BANK reads 0 and SWAP_COUNT is unchanged. No swap flips while
+                                     the clear is active. Every matrix is rewritten and swapped before use.
 A reset and a transfer               As in section 8.
 ===================================  ====================================================================
 
@@ -364,16 +374,21 @@ The table below gives when each port stops and starts accepting transfers.
 ========================  ========================================  ==================================================
 Port                      After the reset is asserted               After the reset is released
 ========================  ========================================  ==================================================
-in_valid (dsp_rst_n)      A vector captured at edge 1 or later is   Vectors captured at edges 1 and 2 are ignored. One
-                          dropped. Vectors in flight are delivered  captured at edge 3 is served in simulation and may
-                          whole or dropped whole. out_valid is low  be ignored in silicon. Every vector from edge 4 on
-                          after edge 3 (4) until release.           is served. The testbench presents none at edge 3,
-                                                                    or accepts either outcome.
-tap_wr_ready and          A transfer at edge 1 or 2 (3) may still   Both readies are low up to edge 3 and high at edge
-tap_swap_ready            be accepted. Its write may or may not     6 at the latest, so the first transfer can be
-(tap_rst_n)               reach the shadow bank, and its swap may   accepted between edges 4 and 6.
-                          or may not flip its own subcarrier. Both
-                          readies are low after edge 3 (4).
+in_valid (dsp_rst_n)      A vector captured at edge 1 (1 or 2)      Vectors captured at edges 1 and 2 are ignored. One
+                          can still reach E1 and count a parity     captured at edge 3 is served in simulation and may
+                          error, but is not delivered. Later        be ignored in silicon. Every vector from edge 4 on
+                          vectors are ignored. Vectors in flight    is served. The testbench presents none at edge 3,
+                          are delivered whole or dropped whole.     or accepts either outcome.
+                          out_valid can be high after edges 1 and
+                          2 (and 3) and is low after edge 3 (4)
+                          until release.
+tap_wr_ready and          Readies that were high stay high at       Both readies are low up to edge 3 (4). They rise at
+tap_swap_ready            edges 1 to 3 (1 to 4). A transfer at one  the first edge at which the synchronized
+(tap_rst_n)               of these edges completes its handshake,   acknowledge is low and no swap is in the pipeline,
+                          but its write may or may not reach the    which after a reset of the minimum length is edge 3
+                          shadow bank, and its swap may or may not  (4). They are high at edge 6 at the latest, so the
+                          flip its own subcarrier. Both readies     first transfer can be accepted between edges 4 and
+                          are low after edge 3 (4).                 6.
 reg_ack (reg_rst_n)       A request accepted at edge 1 or 2 (3) is  A request held from before release is accepted at
                           acknowledged. reg_ack is low after edge   edge 3 (4) and acknowledged at edge 4 (5). Every
                           3 (4) until release.                      count then reads 0 plus the events since release.

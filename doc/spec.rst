@@ -30,18 +30,18 @@ The block contains five units, listed in the table below with their modules.
 Unit                               Modules                             Contents
 =================================  ==================================  ==============================================
 Input staging                      ``eq_input_stage``                  Port registers, parity check, lane-to-group
-                                                                       steering, 64:1 active-bank lookup, read
-                                                                       addresses, sample copies
+                                                                       steering, active-bank lookup, read addresses,
+                                                                       sample copies
 Tap store                          ``eq_tap_store``, ``eq_tap_ram``    16 ``fakeregfile_64x64`` macros in group E
                                                                        (even indices) and group O (odd indices)
 Tap-matrix crossbar                ``eq_crossbar``                     For each row, a 2:1 steer of the E and O
                                                                        words to each lane's coefficient register
-Multiplier arrays and adder trees  ``eq_row_mac``                      One per lane and row (16 at LANES = 2), with
-                                                                       eight 6x8 products, one carry-save tree,
+Multiplier arrays and adder trees  ``eq_row_mac``,                     One per lane and row (16 at LANES = 2), with
+                                   ``eq_prefix_carry``                 eight 6x8 Booth products, one carry-save tree,
                                                                        carry-propagate add, rounding, saturation
 Tap update and registers           ``eq_tap_update``,                  Write pipeline and swap requester on tap_clk,
-                                   ``eq_bank_control``, ``eq_regs``    swap receiver, ``active_bank`` and event
-                                                                       counters on dsp_clk, register file on reg_clk
+                                   ``eq_bank_control``,                swap receiver, ``active_bank`` and Gray event
+                                   ``eq_gray_counter``, ``eq_regs``    counters on dsp_clk, register file on reg_clk
 =================================  ==================================  ==============================================
 
 Synchronizers, reset synchronizers and clock gates sit behind the wrappers
@@ -77,18 +77,22 @@ table below gives their contents and the logic ahead of each.
 Stage  Register contents                              Logic ahead of the register
 =====  =============================================  =============================================
 E0     Port registers of input staging                Input pins
-E1     Group read addresses and enables, lane         Parity check, lane-to-group steering, 64:1
-       valid, index and samples                       lookup of ``active_bank``
+E1     Group read addresses and enables, lane         Parity check, lane-to-group steering, one
+       valid, index and samples, parity event         32:1 lookup of ``active_bank`` per group
 E2     Read address inside each macro, and in each    Broadcast of addresses and samples along the
-       ``eq_row_mac`` the lane's valid, index,        long axis, up to half the block length
-       samples and index[0]
-E3     Coefficient register (64 bits) and the         Macro access and the 2:1 crossbar
-       lane's 48 sample bits in each ``eq_row_mac``
-E4     Partial products in carry-save form            Radix-4 Booth recoding on the sample, first
-                                                      compressor levels
-E5     Sum as two carry-save rows                     Remaining compressor levels, with the
-                                                      rounding constant 8 entered as one more row
-E6     Output registers at the south pins             17-bit carry-propagate add, shift, saturation
+       ``eq_row_mac`` the lane's valid, index and     long axis, up to half the block length
+       samples (index[0] selects the crossbar)
+E3     Coefficient register (64 bits) and the         Macro access and the 2:1 crossbar, and in
+       lane's samples as their three radix-4 Booth    parallel the Booth recoding of the samples
+       digits each (72 bits) in each ``eq_row_mac``
+E4     Four carry-save rows of 17 bits and a count    Booth partial products and three compressor
+       of the negative top digits                     levels
+E5     Bits 16 to 4 of the sum as two rows, and the   Two compressor levels with the constant row,
+       carry out of bits 3 to 0                       which holds the rounding constant 8, the
+                                                      sign-extension constant and the digit count
+E6     Output registers at the south pins             13-bit carry-propagate add of bits 16 to 4,
+                                                      with the clip test computed for both carries
+                                                      into bit 11, and saturation
 =====  =============================================  =============================================
 
 A vector presented on the input pins in the cycle before edge E0 is on the
@@ -107,8 +111,12 @@ parity error is counted for lane 1. A served lane always reads the group of its
 own index parity, so the crossbar select of a lane is its index[0] at E2.
 
 Data-path registers have no reset and are clock gated by the valid of their
-stage. Valids and other control registers reset synchronously. While a lane's
-out_valid is low, its out_data and out_index hold their last values.
+stage. Valids and other control registers reset synchronously. The output
+registers load only when the E5 valid is set and the synchronized dsp reset is
+not asserted, so out_data and out_index hold their last values while a lane's
+out_valid is low, and also through a reset. Each row's saturation flag is
+cleared with the valid and is never high without it. out_valid and out_index of
+lane 0 come from row 3 and those of lane 1 from row 4.
 
 4. Tap store
 ============
@@ -145,8 +153,11 @@ project uses its own behavioural model with two clocks, a write mask and read
 data registered on rclk. Timing through the macros is derated by 10% and every
 figure that rests on it is marked as an estimate.
 
-5. Tap update and swap
-======================
+5. Tap update, swap and event counts
+====================================
+
+5.1 Swap sequence
+-----------------
 
 The adaptation engine writes rows into the shadow bank and then requests a
 swap. The 64 ``active_bank`` bits live on dsp_clk and are the only copy. The tap
@@ -169,6 +180,54 @@ is under way. A swap proceeds in four steps:
    seen on tap_clk has returned low and the synchronized active bit shows the
    flip.
 
+5.2 Swap timing
+---------------
+
+The table below gives the edges of one swap. Edge A is the tap_clk edge that
+accepts the swap and edge F is the dsp_clk edge of the flip.
+
+=======  =======  ==================================================================
+Edge     Clock    Event
+=======  =======  ==================================================================
+A        tap_clk  The swap enters the port stage and the ready register clears.
+A + 1    tap_clk  The swap reaches the write stage, beside the write_enable of a
+                  write accepted at A.
+A + 2    tap_clk  The macro takes that write.
+A + 3    tap_clk  swap_request rises, and the held index and the expected bank load.
+F        dsp_clk  The idle receiver first sees the synchronized request high.
+                  ``active_bank[index]`` flips and the swap count increments.
+F + 2    dsp_clk  The acknowledge rises.
+Later    dsp_clk  The acknowledge drops at the first edge at which the synchronized
+                  request is low. It is high for at least one cycle.
+Later    tap_clk  swap_request drops at the first edge at which the synchronized
+                  acknowledge is high.
+Later    tap_clk  The ready register is set at the first edge at which the
+                  synchronized acknowledge is low again and the synchronized bank
+                  bit shows the flip. The swap is then complete.
+=======  =======  ==================================================================
+
+The held index and the expected bank have no reset, and they do not load at an
+edge at which the synchronized tap reset is asserted. A request that the
+receiver has seen still gets an acknowledge of at least one cycle when it drops
+early because tap_rst_n cleared it. The receiver neither flips nor counts while
+the joint dsp and tap clear of section 6 is active.
+
+tap_wr_ready and tap_swap_ready are driven by one register. It clears at the
+edge that accepts a swap and stays clear until the completion above. After a
+tap reset it is set at the first edge after the synchronized release at which
+the synchronized acknowledge is low and no swap is in the pipeline. The
+Stallion-EQ Interface, sections 5.1 and 8, gives the limits that the testbench
+holds the swap and the readies to.
+
+The held index crosses to dsp_clk without a synchronizer. It loads at the same
+tap_clk edge as the request rises and holds until the next request is launched.
+The receiver reads it only after the request has passed its two-flop
+synchronizer, and the path is bounded by a ``set_max_delay`` of one dsp_clk
+period, so the index has settled at least one dsp_clk period before the flip.
+
+5.3 Atomicity
+-------------
+
 The swap is atomic for the following reasons:
 
 * Every row of a matrix is addressed by one bank bit and read on one edge, so a
@@ -185,16 +244,30 @@ The swap is atomic for the following reasons:
   is launched. A tap reset during a swap therefore cannot change the subcarrier
   that the receiver flips.
 
+5.4 Event counts
+----------------
+
+The parity errors of lane 1, the saturated vectors of each lane and the swaps
+are counted on dsp_clk in ``eq_gray_counter``. Each counter holds 16 Gray-coded
+bits and one flop for the parity of the count, so that the next bit to change
+is found without a parity tree. A parity error is counted at the edge after its
+E1 parity event. The saturation flags of a lane's eight rows are combined and
+registered once in ``eq_bank_control``, so a saturation is counted one dsp_clk
+cycle after it arrives from the output stage. A swap is counted at its flip.
+The counters are cleared only while all three resets are asserted, as seen on
+dsp_clk. The register file reads them through per-bit synchronizers, as given
+in the Stallion-EQ Interface, section 6.3.
+
 6. Resets
 =========
 
 The three resets, dsp_rst_n, tap_rst_n and reg_rst_n, are active low and
 asynchronous at the pins. Every flop resets synchronously, because no ASAP7 scan
-flop has an asynchronous reset. Each reset enters ``eq_reset_sync``, two flops on
-the receiving clock, so assertion and release both take effect two or three
-edges after the pin changes. tap_rst_n and reg_rst_n are also synchronized to
-dsp_clk for the joint clears below. When test_mode is high the synchronizers are
-bypassed by the pin.
+flop has an asynchronous reset. Each reset enters ``eq_reset_sync``, two flops
+on the receiving clock, so the synchronized reset follows the pin two or three
+edges after it changes, and the logic acts on it at the next edge. tap_rst_n and
+reg_rst_n are also synchronized to dsp_clk for the joint clears below. When
+test_mode is high the synchronizers are bypassed by the pin.
 
 A reset of one domain alone never changes which matrix is read. The table below
 gives what each reset and each combination clears, and its minimum length. All
@@ -217,8 +290,9 @@ reg_rst_n alone             4 reg_clk cycles (40 ns)    Clears the register file
                                                         asserted, so every count reads 0 at release.
 dsp_rst_n and tap_rst_n     Each its own, asserted      As each alone, and in addition
                             together for 32 ns          ``active_bank`` is cleared (bank 0 active)
-                                                        and the swap receiver returns to idle.
-                                                        Counters are kept.
+                                                        and the swap receiver returns to idle. No
+                                                        swap flips or is counted while the clear is
+                                                        active. Counters are kept.
 dsp_rst_n and reg_rst_n     Each its own                As each alone.
 tap_rst_n and reg_rst_n     Each its own                As each alone.
 All three                   Asserted together for       As the pairs, and in addition the Gray event
@@ -238,11 +312,11 @@ The lengths follow from what each reset must clear:
   release the synchronized acknowledge is already low.
 * reg_rst_n reaches the register file within three reg_clk edges and clears it
   at one edge.
-* The joint dsp and tap clear acts within about 3 ns of the start of the overlap, and the 32
-  ns overlap leaves the tap-side synchronizers time to show the cleared bits
-  before the tap port accepts a write.
-* The counter clear acts within about 3 ns of the start of the overlap of all three. The
-  cleared value then needs up to 3 reg_clk edges (30 ns) to pass the
+* The joint dsp and tap clear acts within about 3 ns of the start of the
+  overlap, and the 32 ns overlap leaves the tap-side synchronizers time to show
+  the cleared bits before the tap port accepts a write.
+* The counter clear acts within about 3 ns of the start of the overlap of all
+  three. The cleared value then needs up to 3 reg_clk edges (30 ns) to pass the
   synchronizers while the register file is still in reset, so its bases follow
   it. The 60 ns overlap covers both.
 
@@ -250,11 +324,25 @@ Counters are never cleared by a pair of resets. A clear while reg_rst_n is high
 would make the counts jump backwards under bases saved earlier and would send a
 multi-bit change into the synchronizers.
 
-The tap store contents are not reset. After power-up every subcarrier reads bank
-0, which is undefined until the adaptation engine has written a matrix into bank
-1 and swapped it. No port accepts a transfer while its own logic is in reset.
-The cycles around each reset in which a port still refuses a transfer are given
-in the Stallion-EQ Interface, section 8.
+Assertion passes through the same synchronizer as release, so the logic of a
+domain is cleared at the third edge after its pin falls, or the fourth in
+silicon. This cannot be avoided without feeding the raw reset into logic, and a
+port can still take a transfer in the cycles before that edge. On the north
+port a vector presented in the first cycle after dsp_rst_n falls can still reach
+E1 and count a parity error, although it is never delivered, and out_valid can
+stay high for up to two cycles after the fall. The tap readies are still high at
+the edge that clears the write pipeline, so a transfer at that edge completes
+its handshake and is lost. After release, vectors in the first two cycles are
+ignored, one in the third cycle may be served or ignored (it is served in
+simulation), and every vector from the fourth cycle on is served. After the
+clearing edge no port accepts a transfer until release. The Stallion-EQ
+Interface, section 8, gives the cycles of every port.
+
+The tap store contents are not reset. After dsp_rst_n and tap_rst_n have been
+asserted together, every subcarrier reads bank 0 with whatever it holds, which
+is undefined after power-up. A write accepted just before the tap reset may
+still land. Every matrix must therefore be rewritten and swapped before it is
+used.
 
 7. Clocks and modes
 ===================
@@ -273,9 +361,10 @@ reg_clk    East          10.0 ns       10.0 ns       Register file
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. Timing is
 signed off at SS (0.63 V, 100 C) and FF, with 5% OCV. The crossings between
 clocks and the reset inputs are constrained with ``set_max_delay
--ignore_clock_latency`` of one dsp_clk period (0.941 ns) or less and
-``set_false_path -hold``. Every crossing is a two-flop synchronizer on a level,
-a Gray-coded count or the swap handshake.
+-ignore_clock_latency`` of one dsp_clk period (0.941 ns) and ``set_false_path
+-hold``. Every crossing is a two-flop synchronizer on a level, a Gray-coded
+count or the swap handshake. The held swap index of section 5.2 is the one
+crossing without a synchronizer.
 
 The block has two modes. The table below gives the static test inputs in each.
 
@@ -300,18 +389,19 @@ section 11.2.
 ---------------------
 
 The long axis runs from west to east. The core is cut into eight slices of equal
-width, about 46 um. Slice k (k = 0 at the west end) holds E macro k and O macro
-k, the crossbar for row k, and both lanes' ``eq_row_mac`` for row k. It drives
-out_data bits [8k+7:8k] of each lane on the south edge directly below it.
+width, each a whole number of sites. Slice k (k = 0 at the west end) holds E
+macro k and O macro k, the crossbar for row k, and both lanes' ``eq_row_mac``
+for row k. It drives out_data bits [8k+7:8k] of each lane on the south edge
+directly below it.
 
 The two macros of a slice stand at the north edge. E is placed in MY and O in
 R0, so that their M4 pins face an 18 um channel between them. After 2 um halos
 the channel holds 14 um of rows. The pair is 34.72 um wide and is centred in
-its slice. Each macro's lower edge is at the largest multiple of 0.048 um that
-keeps it inside the core, so its M4 pins lie on M4 tracks. The gaps between
-pairs and at both ends carry a placement blockage over the height of the macro
-band, because the short row pieces there would hold cells cut off from their
-logic.
+its slice. Each macro's lower edge is at the largest multiple of 0.048 um from
+the die origin that keeps it inside the core, so its M4 pins lie on M4 tracks.
+The gaps between pairs and at both ends carry a placement blockage from the
+lower halo edge to the core's north edge, because the short row pieces there
+would hold cells cut off from their logic. The macros block M1 to M4 only.
 
 8.2 Placement regions
 ---------------------
@@ -339,28 +429,35 @@ macro band, with the figures of section 11.2.
 8.3 Pins
 --------
 
-Pins are placed by a script from the port table. The table below gives the
-placement rule for each edge. Pin counts and spans are derived in section 11.3.
+Pins are placed by a script from the port list. North and south pins are on
+M5, west and east pins on M4. The pitch of an edge is the widest whole number
+of tracks that fits its pins into its span. The table below gives the placement
+rule for each edge. Pin counts and spans are derived in section 11.3.
 
-=====  =====  ========  ===========================================================================
-Edge   Layer  Pitch     Placement
-=====  =====  ========  ===========================================================================
-North  M5     0.096 um  Centred in the gap between macro pairs 3 and 4. From west to east:
-                        in_data[47:0], in_index[5:0], in_valid[0], dsp_clk, dsp_rst_n, in_valid[1],
-                        in_index[11:6], in_data[95:48].
-South  M5     0.96 um   Lane l's bits [64l+8k+7:64l+8k] of out_data centred under the lane's half
-                        of slice k. out_valid[0] and out_index[5:0] next to lane 0's bits of slice
-                        3, out_valid[1] and out_index[11:6] next to lane 1's bits of slice 4, the
-                        rows whose registers drive them.
-West   M4     0.48 um   Centred on the edge. Scan group (scan_en, test_mode, scan_in[11:0]) to the
-                        south, tap group to the north with tap_clk at its centre.
-East   M4     0.48 um   Centred on the edge. scan_out[11:0] to the south, register group to the
-                        north with reg_clk at its centre.
-=====  =====  ========  ===========================================================================
+=====  =====  ===========================================================================
+Edge   Layer  Placement
+=====  =====  ===========================================================================
+North  M5     At 0.288 um pitch with dsp_clk at the centre of the core. From west to
+              east: in_data bits 47 down to 0, in_index bits 5 down to 0, in_valid[0],
+              dsp_rst_n, dsp_clk, in_valid[1], in_index bits 6 up to 11, in_data bits 48
+              up to 95.
+South  M5     Lane l's bits [64l+8k+7:64l+8k] of out_data spread over the lane's half of
+              slice k, 1 um in from each end. out_valid[0] and out_index[5:0] lie west of
+              lane 0's bits of slice 3, and out_valid[1] and out_index[11:6] west of lane
+              1's bits of slice 4, the rows whose registers drive them.
+West   M4     From 1 um above the core's south edge to 1 um below the macro band. From
+              south to north: scan_in[0] to scan_in[11], scan_en, test_mode, tap_rst_n,
+              tap_clk, tap_wr_valid, tap_wr_index, tap_wr_row, tap_wr_data,
+              tap_wr_ready, tap_swap_valid, tap_swap_index, tap_swap_ready, each bus
+              from bit 0.
+East   M4     The same span as the west edge. From south to north: reg_rst_n, reg_clk,
+              reg_req, reg_write, reg_addr, reg_wdata, reg_ack, reg_rdata, scan_out[0] to
+              scan_out[11], each bus from bit 0.
+=====  =====  ===========================================================================
 
-The north rule needs a gap of at least 11 um between macro pairs 3 and 4. If a
-later outline makes the slices narrower than 45.7 um, pairs 3 and 4 are moved
-apart to keep it.
+The north pins span about 32 um, which is wider than the gap between macro
+pairs 3 and 4. Their M5 wires therefore pass over macros O3 and E4 and the
+channels beside them.
 
 9. Clock plan
 =============
@@ -384,10 +481,10 @@ Macro rclk arrival                     Up to 40 ps before the flop
 Both neighbours clock their port registers with an insertion delay of 350 ps. A
 tree slower than that shortens the output window towards the south neighbour
 and needs hold delay on the inputs. A tree faster than 320 ps shortens the input
-window and needs hold delay on the outputs. Section 11.4 gives the figures. Sign-off times the ports
-from the mean clock arrival at the port registers. The project's port check also
-times in_* and out_* at SS against neighbour clocks that arrive 350 ps after the
-edge at the dsp_clk pin.
+window and needs hold delay on the outputs. Section 11.4 gives the figures.
+Sign-off times the ports from the mean clock arrival at the port registers. The
+project's port check also times in_* and out_* at SS against neighbour clocks
+that arrive 350 ps after the edge at the dsp_clk pin.
 
 The macro clock pins may be early because each macro input needs 50 ps of hold
 (typical view, an estimate) and an early macro clock saves hold buffers. The
@@ -406,36 +503,39 @@ enable is the stage valid and their SE input is scan_en or test_mode.
 
 VDD and VSS are fed at M7 points and reach the cells through M6, M5 and the
 follow-pin rails. Power and signals share M1 to M7. The table below gives the
-strap layers and their starting geometry.
+strap layers and their geometry as the power-grid script builds them.
 
 =====  ==========  ========  ==============  ============================================
 Layer  Direction   Width     Pitch per net   Use
 =====  ==========  ========  ==============  ============================================
 M1     Horizontal  0.018 um  0.54 um         Follow-pin rails on every row boundary
 M2     Horizontal  0.018 um  0.54 um         Follow-pin rails on every row boundary
-M5     Vertical    0.120 um  4.8 um          Straps over rows and over every macro, whose
-                                             supply pins are M4 bars
-M6     Horizontal  0.416 um  6.4 um          Straps, VDD and VSS 3.2 um apart
-M7     Vertical    0.672 um  8.0 um          Straps, VDD centres at x = 4.048 + 8m um and
-                                             VSS at x = 8.080 + 8m um, on M7 tracks
+M5     Vertical    0.120 um  5.4 um          Straps over the rows, VDD and VSS 2.7 um
+                                             apart
+M5     Vertical    0.120 um  2.7 um          Straps over every macro, whose supply pins
+                                             are M4 bars
+M6     Horizontal  0.288 um  5.4 um          Straps, VDD and VSS 2.7 um apart
+M7     Vertical    0.544 um  10.0 um         Straps, VDD and VSS 5.0 um apart, VDD
+                                             first from the west
 =====  ==========  ========  ==============  ============================================
 
 The feed points lie on a 40 um pitch for each net in two rows, 16 um and 56 um
 above the core's south edge, so that no cell is more than about 20 um from a
-row. Each point lands on an M7 strap of its own net, which works because the
-8 um M7 pitch divides 40 um. The sign-off configuration lists exactly these
-points as the power sources. The table below gives their coordinates for the
-first outline, from the core's south-west corner.
+row. Each row has one column of points per 40 um of core width, rounded. Each
+point lands on an M7 strap of its own net, which works because the 10 um M7
+pitch divides 40 um. The first VDD strap lies at the margin that would centre
+the columns, taken modulo 10 um, from the core's west edge, and the points of
+each net start on its first strap. The sign-off configuration lists exactly
+these points as the power sources. The table below gives their coordinates for
+the first floorplan, from the core's south-west corner. The die origin lies
+1.08 um further south and west.
 
 =====  ==========================  =============================  ======
 Net    y                           x                              Points
 =====  ==========================  =============================  ======
-VDD    16.000 um and 56.000 um     4.048 + 40n um, n = 0 to 9     20
-VSS    16.000 um and 56.000 um     24.080 + 40n um, n = 0 to 8    18
+VDD    16.000 um and 56.000 um     3.452 + 40n um, n = 0 to 7     16
+VSS    16.000 um and 56.000 um     8.452 + 40n um, n = 0 to 7     16
 =====  ==========================  =============================  ======
-
-When the outline changes, the offsets and pitches stay and the rows of points
-run to the east edge.
 
 Straps may take at most 25% of the M6 and of the M7 tracks, measured by the
 project's own script. Static IR drop is at most 3% per rail at the workload's
@@ -458,69 +558,80 @@ columns are filled from the run records.
 
 The table below gives the size estimate at LANES = 2.
 
-======================================  ===================================  ========
+======================================  ===================================  ===============================
 Item                                    Estimate                             Measured
-======================================  ===================================  ========
-Cells after synthesis                   about 40,000
-Flip-flops                              about 7,800
+======================================  ===================================  ===============================
+Cells after synthesis                   about 40,000                         42,970 (first synthesis)
+Flip-flops                              about 5,650 before scan              5,650 (first synthesis)
 Macro inputs needing hold buffers       1,248 (16 x 78, wmask tied high)
 Hold buffers                            about 3,700 (typical macro view)
-Placed cells with scan, tree and hold   55,000 to 60,000
+Placed cells with scan, tree and hold   55,000 to 60,000                     about 51,400 after placement,
+                                                                             before the tree and hold
+                                                                             buffers (first placement run)
 Standard-cell area                      about 9,500 um2
-Macro area                              3,744 um2 (16 x 234 um2, LEF)
+Macro area                              3,745 um2 (16 x 234.08 um2, LEF)
 Total cell and macro area               about 13,240 um2
 Placed cells at LANES = 1               about 30,000
-======================================  ===================================  ========
+======================================  ===================================  ===============================
 
-LANES = 2 stays nearest the planned 50,000 cells and is kept unless trial
-synthesis shows otherwise.
+The plan estimated 7,800 flip-flops. Synthesis gives about 5,650, of which
+1,152 hold the E3 Booth digits of the 16 ``eq_row_mac``. The first placement
+plus about 3,700 hold buffers and the clock tree puts the block near 55,000
+cells. LANES = 2 stays nearest the planned 50,000 cells and is kept.
 
 11.2 Outline
 ------------
 
-At 48% starting utilization the core needs about 13,240 / 0.48 = 27,590 um2. At
-5:1 that is about 74.3 um by 371.4 um. The core height is rounded to a whole
-number of 0.27 um rows and the width to a whole number of 0.054 um sites. The
-table below gives the first outline, which is recomputed from the first
-synthesis and fixed at RTL freeze. The die outline equals the core.
+The floorplan script sizes the core from the standard-cell area after synthesis
+and the macro area at 48% utilization, with a 5:1 aspect ratio. The core height
+is rounded to a whole number of 0.27 um rows and the width to a multiple of
+eight 0.054 um sites, so that every slice is a whole number of sites. The die
+adds 1.08 um on every side. At the first synthesis the standard cells take
+5,588.9 um2 and the macros 3,745.3 um2, so the core needs 19,446 um2. Scan
+flops, the clock tree and the hold buffers are added after this, so the row
+utilization rises from its starting value. The table below gives the outline of
+the first floorplan, which is fixed at RTL freeze.
 
-=====================================  ===========================================  ========
-Item                                   First outline                                Measured
-=====================================  ===========================================  ========
-Core height                            74.25 um (275 rows)
-Core width                             371.25 um (6,875 sites)
+=====================================  ===========================================
+Item                                   First floorplan
+=====================================  ===========================================
+Core height                            62.370 um (231 rows)
+Core width                             311.904 um (5,776 sites)
 Aspect ratio                           5.00
-Core area                              27,565 um2
-Utilization, whole core                48.0%
-Slice width                            46.41 um
-Gap between macro pairs                11.69 um (5.84 um at each end)
-Macro band depth                       30 um (28 um macro, 2 um halo)
-Row area                               about 19,790 um2 (full rows below the band,
-                                       plus 8 channels of 14 x 30 um)
-Utilization, row area                  about 48%
-=====================================  ===========================================  ========
+Core area                              19,453.5 um2
+Die                                    314.064 x 64.530 um
+Utilization, whole core                48.0% after synthesis
+Slice width                            38.988 um (722 sites)
+Gap between macro pairs                4.268 um (2.134 um at each end)
+Macro band depth                       30.026 um (28 um macro, 2 um halo, 0.026
+                                       um above the macro)
+Row area                               Full rows below the band, plus 8 channels
+                                       of 14 x 30 um
+Utilization, row area                  47% at the first placement run
+=====================================  ===========================================
 
 11.3 Pins
 ---------
 
 The table below counts the pins of each edge from the port list at LANES = 2 and
-checks that they fit with the pitches of section 8.3.
+checks that they fit with the rules of section 8.3 on the first floorplan.
 
-=====  ==================================================  =====  ===============================
+=====  ==================================================  =====  ===================================
 Edge   Ports                                               Pins   Span
-=====  ==================================================  =====  ===============================
-North  in_valid 2, in_index 12, in_data 96, dsp_clk,       112    10.75 um, in the 11.69 um gap
+=====  ==================================================  =====  ===================================
+North  in_valid 2, in_index 12, in_data 96, dsp_clk,       112    31.97 um at 0.288 um
        dsp_rst_n
-South  out_valid 2, out_index 12, out_data 128             142    At most 15 pins (14.4 um) under
-                                                                  each 23.2 um half slice
-West   tap_clk, tap_rst_n, tap_wr_* 74, tap_wr_ready,      99     47.5 um of 74.25 um
-       tap_swap_* 7, tap_swap_ready, scan_en, test_mode,
+South  out_valid 2, out_index 12, out_data 128             142    8 pins at 2.496 um, or 15 pins at
+                                                                  1.248 um, in 17.49 um of each
+                                                                  19.49 um half slice
+West   tap_clk, tap_rst_n, tap_wr_* 74, tap_wr_ready,      99     28.22 um at 0.288 um, of the
+       tap_swap_* 7, tap_swap_ready, scan_en, test_mode,          30.34 um below the macro band
        scan_in 12
-East   reg_clk, reg_rst_n, reg_req, reg_write, reg_addr    93     44.6 um of 74.25 um
-       12, reg_wdata 32, reg_ack, reg_rdata 32, scan_out
+East   reg_clk, reg_rst_n, reg_req, reg_write, reg_addr    93     26.50 um at 0.288 um, of the
+       12, reg_wdata 32, reg_ack, reg_rdata 32, scan_out          30.34 um below the macro band
        12
 Total                                                      446
-=====  ==================================================  =====  ===============================
+=====  ==================================================  =====  ===================================
 
 At LANES = 1 the north edge has 57 pins and the south edge 71.
 
@@ -535,18 +646,24 @@ each stage.
 ======================  =============================  =============================================  ========
 Path                    Budget                         Planned use                                    Measured
 ======================  =============================  =============================================  ========
-in_* pins to E0         941 - 375 = 566 ps, less       Input wires from the gap to E0 below the band
-                        28 ps gives 538 ps (508 ps)
-E0 to E1                913 ps                         Parity, steering, 64:1 active-bank lookup
-E1 to E2                913 ps, less up to 40 ps       180 um broadcast to the outer slices, 100 to
-                        for the early macro clock      150 ps with repeaters, and macro setup of
-                                                       55 ps (50 ps typical + 10%, estimate)
+in_* pins to E0         941 - 375 = 566 ps, less       Input wires from the north centre to E0
+                        28 ps gives 538 ps (508 ps)    below the band
+E0 to E1                913 ps                         Parity, steering, one 32:1 active-bank
+                                                       lookup per group
+E1 to E2                913 ps, less up to 40 ps       Broadcast of about 150 um to the outer
+                        for the early macro clock      slices, 100 to 150 ps with repeaters, and
+                                                       macro setup of 55 ps (50 ps typical + 10%,
+                                                       estimate)
 E2 to E3                913 ps, plus up to 40 ps       Macro access 240 ps (218 ps typical + 10%,
                         for the early macro clock      estimate), crossbar and channel wire, about
-                                                       350 ps in all (estimate)
-E3 to E4                913 ps                         Booth recoding, first compressor levels
-E4 to E5                913 ps                         Remaining compressor levels, rounding row
-E5 to E6                913 ps                         17-bit carry-propagate add, shift, saturation
+                                                       350 ps in all (estimate). Booth recoding in
+                                                       parallel.
+E3 to E4                913 ps                         Booth partial products, three compressor
+                                                       levels
+E4 to E5                913 ps                         Two compressor levels with the constant row,
+                                                       carry out of bits 3 to 0, half adders
+E5 to E6                913 ps                         13-bit carry-propagate add with the clip
+                                                       test for both carries, saturation
 E6 to out_* pins        941 - 425 = 516 ps, less       Output wires from E6 at the south edge
                         28 ps gives 488 ps (518 ps)
 E6 to out_* pins, hold  8 ps (38 ps) of minimum        Clock-to-output of E6 and the output wire
@@ -558,24 +675,23 @@ Macro input hold (FF)   50 ps + 8 ps, less up to       About 29 ps from a flop a
 11.5 Power grid budgets
 -----------------------
 
-A track counts as taken when a strap, grown by its layer's minimum spacing,
-covers the track's centre line. The table below gives the strap share of the
-starting geometry of section 10.
+A track counts as taken when a minimum-width wire on it would overlap a strap or
+come closer to it than the spacing that the strap's width requires. The table
+below gives the strap share that the power-grid script measured on the first
+floorplan.
 
-=====  ==========  ================  ==========  =====  ========
-Layer  Track       Tracks per strap  Share       Limit  Measured
-       pitch
-=====  ==========  ================  ==========  =====  ========
-M5     0.048 um    3                 6%          none
-M6     0.064 um    7                 14%         25%
-M7     0.064 um    11                17.6%       25%
-=====  ==========  ================  ==========  =====  ========
+=====  ===========  ========================  ===================  =====
+Layer  Track pitch  Straps                    Share                Limit
+=====  ===========  ========================  ===================  =====
+M6     0.064 um     0.288 um every 2.7 um     167 of 975, 17.1%    25%
+M7     0.064 um     0.544 um every 5.0 um     697 of 4,874, 14.3%  25%
+=====  ===========  ========================  ===================  =====
 
 Static IR drop is judged at the corner that sign-off uses for power, the typical
 corner at 0.70 V, where 3% is 21 mV. The workload's power is not known before
 the first placed run. The grid is sized for about 62 mW (32 mW of macros and
-about 30 mW of cells, an estimate), which puts about 4.4 mA on each VDD point.
-The table below shares the 3% between the parts of the grid.
+about 30 mW of cells, an estimate), which puts about 5.5 mA on each of the 16
+VDD points. The table below shares the 3% between the parts of the grid.
 
 =========================================  ==========  ========
 Part                                       Allocation  Measured
@@ -608,16 +724,14 @@ vias.
 
 The design has full scan and clock gating. Flops are swapped to scan flops
 (SDFH) by a script and stitched by location into 12 chains, each on one clock.
-The table below gives the chains.
+The table below gives the chains, with the flop counts of the first synthesis.
 
 ======  =======  ===================================  ========
 Chains  Clock    Flops per chain                      Measured
 ======  =======  ===================================  ========
-0 to 9  dsp_clk  about 710 (estimate)
-10      tap_clk  the tap_clk flops, about 300
-                 (estimate)
-11      reg_clk  the reg_clk flops, about 400
-                 (estimate)
+0 to 9  dsp_clk  about 500 (4,984 dsp_clk flops)
+10      tap_clk  311
+11      reg_clk  355
 ======  =======  ===================================  ========
 
 scan_in enters at the west edge and scan_out leaves at the east edge. Scan ports
@@ -633,23 +747,68 @@ section 6 is applied and all 64 matrices are reloaded and swapped in.
 ===========
 
 The table below gives the targets of the block. The Measured column is filled
-from the run records.
+from the run records and from the bench runs of section 15.
 
-=======================================  ============================================  ========
+=======================================  ============================================  ===============================
 Target                                   Value                                         Measured
-=======================================  ============================================  ========
+=======================================  ============================================  ===============================
 dsp_clk                                  1.0625 GHz at SS, 0.63 V, 100 C, 5% OCV,
                                          hold also at FF
-Latency                                  7 cycles, fixed (limit 8)
-Throughput                               1 vector per lane per clock
+Latency                                  7 cycles, fixed (limit 8)                     7 cycles in every bench run on
+                                                                                       the RTL
+Throughput                               1 vector per lane per clock                   1.0000 in test=workload on the
+                                                                                       RTL
 dsp_clk skew                             80 ps or less
 dsp_clk insertion delay                  320 to 350 ps at SS
-SLVT cells                               32% of cells or less
-Strap share                              25% or less of M6 and of M7 tracks
+SLVT cells                               32% of cells or less                          0.8% at the first placement
+                                                                                       run (LVT 30%, RVT 69%)
+Strap share                              25% or less of M6 and of M7 tracks            17.1% of M6 and 14.3% of M7 on
+                                                                                       the first floorplan
 Static IR drop                           3% or less per rail
-Outline                                  5:1 from 48% starting utilization
+Outline                                  5:1 from 48% starting utilization             5.00 at 48.0% on the first
+                                                                                       floorplan
 M8, M9 and their vias                    No shape
-=======================================  ============================================  ========
+=======================================  ============================================  ===============================
 
-The testbench prints ``FIGURE vectors_per_lane_clock`` from a sustained
-workload on both lanes and ``FIGURE latency_cycles`` from every run.
+15. Verification
+================
+
+The self-checking testbench is written from this specification and the
+Stallion-EQ Interface and compares every output with its own model of the
+arithmetic, the banks and the counts. The golden vectors come from the Python
+reference model. The table below gives the bench runs.
+
+=================================  ==============================================================
+Run                                Content
+=================================  ==============================================================
+test=workload                      Full rate on both lanes with all 64 matrices, counts read
+                                   during traffic. Prints ``FIGURE vectors_per_lane_clock`` and
+                                   gives the activity for power.
+test=golden                        Golden vectors and matrices from the reference model, one
+                                   record a cycle, with the model's counts
+test=swap (seeds 1 and 2)          Swaps during traffic on the subcarrier in flight, the last row
+                                   and the swap at one edge, a write in the first cycle after a
+                                   swap completes, back-to-back swaps, the swap count across 127
+                                   to 128. Seed 2 runs tap_clk at 1.993 ns and reg_clk at 10.07
+                                   ns.
+test=registers                     Register map, unmapped and misaligned addresses, writes to
+                                   read-only registers, saturation at the extremes, one parity
+                                   error and two in consecutive cycles, each clear followed at
+                                   once by a read, clears racing events under traffic
+test=reset_alone                   Each reset alone at its minimum length in mid-traffic, a tap
+                                   reset with bank 1 active, counts read during and right after
+                                   dsp_rst_n, vectors around the release of dsp_rst_n, a register
+                                   access in the first cycle after reg_rst_n
+test=reset_swap                    tap_rst_n in each cycle of a swap, each outcome settled from
+                                   ACTIVE_BANK
+test=reset_pairs                   Every pair of resets and all three at their minimum overlap,
+                                   released in each order
+test=scan                          Test mode in traffic and through each reset, a shift with
+                                   writes offered, which must leave both banks unchanged
+test=counters                      Every count through its wrap at two events a cycle
+=================================  ==============================================================
+
+Every run prints ``FIGURE latency_cycles``. The bench on the RTL at commit
+ffd701a passed all ten runs, with a latency of 7 cycles in each and 1.0000
+vectors per lane per clock in test=workload. These are the only measured bench
+figures so far.

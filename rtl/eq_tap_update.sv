@@ -53,6 +53,7 @@ module eq_tap_update (
   // --------------------------------------------------------------------------
 
   logic        ready;
+  logic        port_ready;
   logic        write_accept;
   logic        swap_accept;
   logic        port_write_valid;
@@ -63,11 +64,14 @@ module eq_tap_update (
   logic [5:0]  port_swap_index;
   logic        port_clk;
 
-  assign tap_wr_ready   = ready;
-  assign tap_swap_ready = ready;
+  // The synchronized reset masks the ready register, so that no transfer
+  // completes at the edge where the reset first clears the pipeline
+  assign port_ready     = ready & rst_n;
+  assign tap_wr_ready   = port_ready;
+  assign tap_swap_ready = port_ready;
 
-  assign write_accept = tap_wr_valid & ready;
-  assign swap_accept  = tap_swap_valid & ready;
+  assign write_accept = tap_wr_valid & port_ready;
+  assign swap_accept  = tap_swap_valid & port_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
