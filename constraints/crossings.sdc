@@ -9,6 +9,11 @@
 
 set reset_inputs [get_ports {dsp_rst_n tap_rst_n reg_rst_n}]
 
+# Each reset is launched against its own clock so that the bound below has a start
+set_input_delay 0.0 -clock dsp_clk [get_ports dsp_rst_n]
+set_input_delay 0.0 -clock tap_clk [get_ports tap_rst_n]
+set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
+
 # Resets are asynchronous pins that enter two-flop synchronizers, so they are
 # bounded to one dsp_clk period instead of being timed against a clock
 set_max_delay 941.0 -ignore_clock_latency -from $reset_inputs

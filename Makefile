@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build targets of the Stallion-EQ block
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include flow/settings.mk
+
+YOSYS    ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -exit
+
+.PHONY: all ci stack-compare stack-bad-inputs bench signoff-function check-floorplan \
+        floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route clean-flow
+
+all: detail_place
+
+# ============================================================================
+# Stage runner
+# ============================================================================
+
+# Key figures of every run are kept in build/figures.log
+FIGURE_LINES := ^(standard_cell|flops|clock_gates|buffers|vt_|Outline|Pins|Scan swap|Strap share|Feed points|Placement|Macros|Vt share|Utilization|Timing|Clock|Routing|worst slack|tns|Design area)
+
+# A stage runs again only when the content of its input files, its command or
+# the values of its settings change, never because of a date. Its stamp holds
+# the sha256 of all of them and is written only when the stage succeeds.
+#   $(1) stage name, $(2) input files, $(3) setting names, $(4) command
+define run_stage
+	@mkdir -p $(BUILD_DIR)/$(1)
+	@hash=$$( { sha256sum $(2) | cut -d' ' -f1; \
+	            echo '$(4)'; \
+	            $(foreach name,$(3),echo '$(name)=$($(name))';) } \
+	          | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	stamp=$(BUILD_DIR)/$(1)/stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(BUILD_DIR)/$(1)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! $(4) > $(BUILD_DIR)/$(1)/$(1).log 2>&1; then \
+	    tail -n 30 $(BUILD_DIR)/$(1)/$(1).log; \
+	    echo "$(1): FAILED"; \
+	    exit 1; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  { echo "$$(date '+%F %T') $(1) done in $$seconds s"; \
+	    grep -E '$(FIGURE_LINES)' $(BUILD_DIR)/$(1)/$(1).log | sed 's/^/  /'; } \
+	    | tee -a $(BUILD_DIR)/figures.log; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+# ============================================================================
+# Derived seven-metal stack
+# ============================================================================
+
+STACK_SOURCES := scripts/setup_stack.py $(addprefix $(KIT_DIR)/, \
+                   lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl \
+                   fastroute.tcl rcx_patterns.rules lib/NLDM/fakeregfile_64x64.lib \
+                   KLayout/asap7.lyt KLayout/asap7.lyp)
+
+platform:
+	$(call run_stage,platform,$(STACK_SOURCES),$(PLATFORM_SETTINGS),python3 scripts/setup_stack.py --out $(STACK_DIR))
+
+# ============================================================================
+# Physical design flow
+# ============================================================================
+
+PLATFORM_FILES  := $(TECH_LEF) $(TRACKS_TCL) $(LAYER_RC_TCL) $(MACRO_LIB) $(MACRO_LEF) \
+                   $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
+OPENROAD_COMMON := flow/common.tcl $(PLATFORM_FILES) $(FUNC_SDC) constraints/*.sdc
+
+SYNTH_NETLIST   := $(BUILD_DIR)/synth/$(DESIGN).v
+FLOORPLAN_DB    := $(BUILD_DIR)/floorplan/$(DESIGN).odb
+SCAN_DB         := $(BUILD_DIR)/scan/$(DESIGN).odb
+PDN_DB          := $(BUILD_DIR)/pdn/$(DESIGN).odb
+PLACE_DB        := $(BUILD_DIR)/place/$(DESIGN).odb
+STITCH_DB       := $(BUILD_DIR)/scan_stitch/$(DESIGN).odb
+DETAIL_DB       := $(BUILD_DIR)/detail_place/$(DESIGN).odb
+CTS_DB          := $(BUILD_DIR)/cts/$(DESIGN).odb
+GRT_DB          := $(BUILD_DIR)/grt/$(DESIGN).odb
+ROUTE_DB        := $(BUILD_DIR)/route/$(DESIGN).odb
+
+synth: platform
+	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB),$(SYNTH_SETTINGS),$(YOSYS) -c flow/synth.tcl)
+
+floorplan: synth
+	$(call run_stage,floorplan,flow/floorplan.tcl $(OPENROAD_COMMON) $(SYNTH_NETLIST),$(FLOORPLAN_SETTINGS),$(OPENROAD) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call run_stage,scan,flow/scan_swap.tcl $(OPENROAD_COMMON) $(FLOORPLAN_DB),$(SCAN_SETTINGS),$(OPENROAD) flow/scan_swap.tcl)
+
+pdn: scan
+	$(call run_stage,pdn,flow/pdn.tcl $(OPENROAD_COMMON) $(SCAN_DB),$(PDN_SETTINGS),$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call run_stage,place,flow/place.tcl $(OPENROAD_COMMON) $(PDN_DB),$(PLACE_SETTINGS),$(OPENROAD) flow/place.tcl)
+
+scan_stitch: place
+	$(call run_stage,scan_stitch,flow/scan_stitch.tcl $(OPENROAD_COMMON) $(PLACE_DB),$(DETAIL_PLACE_SETTINGS),$(OPENROAD) flow/scan_stitch.tcl)
+
+detail_place: scan_stitch
+	$(call run_stage,detail_place,flow/detail_place.tcl $(OPENROAD_COMMON) $(STITCH_DB),$(DETAIL_PLACE_SETTINGS),$(OPENROAD) flow/detail_place.tcl)
+
+cts: detail_place
+	$(call run_stage,cts,flow/cts.tcl $(OPENROAD_COMMON) $(DETAIL_DB),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call run_stage,grt,flow/grt.tcl $(OPENROAD_COMMON) $(CTS_DB),$(GRT_SETTINGS),$(OPENROAD) flow/grt.tcl)
+
+route: grt
+	$(call run_stage,route,flow/route.tcl $(OPENROAD_COMMON) $(GRT_DB),$(ROUTE_SETTINGS),$(OPENROAD) flow/route.tcl)
+
+# ============================================================================
+# Stack checks
+# ============================================================================
+
+STACK_CHECK_DIR ?= $(BUILD_DIR)/stack_check
+
+stack-compare: platform
+	python3 scripts/compare_stack.py --derived $(STACK_DIR)
+
+# Both stack checks must fail on their bad inputs
+stack-bad-inputs: platform
+	rm -rf $(STACK_CHECK_DIR) && mkdir -p $(STACK_CHECK_DIR)
+	cp -r $(STACK_DIR) $(STACK_CHECK_DIR)/platform
+	sed -i -f tests/cases/stack/m5_pitch.sed $(STACK_CHECK_DIR)/platform/lef/asap7_tech_1x_201209.lef
+	if python3 scripts/compare_stack.py --derived $(STACK_CHECK_DIR)/platform > $(STACK_CHECK_DIR)/compare.log; then exit 1; fi
+	grep -q "PITCH 0.050" $(STACK_CHECK_DIR)/compare.log
+	$(PYTHON_EXE) tests/cases/stack/make_gds.py $(STACK_CHECK_DIR)
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(STACK_CHECK_DIR)/stack_good.gds
+	if $(PYTHON_EXE) scripts/check_gds_layers.py $(STACK_CHECK_DIR)/stack_m8.gds > $(STACK_CHECK_DIR)/gds.log; then exit 1; fi
+	grep -q "80/0 .*M8 .*removed layer" $(STACK_CHECK_DIR)/gds.log
+	if $(PYTHON_EXE) scripts/check_gds_layers.py $(STACK_CHECK_DIR)/missing.gds; then exit 1; fi
+
+# ============================================================================
+# Bench and function
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS   ?= 4
+
+bench:
+	WORK=$(BUILD_DIR)/tb tb/run.sh
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff_function
+
+# ============================================================================
+# Floorplan, scan and constraint checks on the placed design
+# ============================================================================
+
+CHAINS_FILE := $(BUILD_DIR)/scan_stitch/scan_chains.txt
+
+check-floorplan: scan_stitch
+	PLACED_DB=$(STITCH_DB) SCAN_CHAINS=$(CHAINS_FILE) $(OPENROAD) scripts/check_floorplan.tcl
+
+floorplan-bad-inputs: scan_stitch
+	tests/cases/floorplan/run_bad_inputs.sh $(STITCH_DB) $(CHAINS_FILE)
+
+signoff-early: scan_stitch
+	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Through global placement. The stages stop on a constraint that matches
+# nothing, an unconstrained endpoint, an illegal macro or an open supply pin.
+flow-ci: place
+
+# The test command of the repository
+ci:
+	scripts/ci_steps.sh \
+	  stack "$(MAKE) stack-compare stack-bad-inputs" \
+	  function "$(MAKE) signoff-function" \
+	  flow "$(MAKE) flow-ci" \
+	  early "$(MAKE) signoff-early" \
+	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs"
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn place scan_stitch detail_place cts grt route)

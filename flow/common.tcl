@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Libraries, corners and parasitics for every OpenROAD stage
+# ----------------------------------------------------------------------------
+
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+
+set_thread_count $::env(THREADS)
+
+# ============================================================================
+# Corners and libraries
+# ============================================================================
+
+# Kit Liberty has timing groups on output ports (STA-1212)
+suppress_message STA 1212
+
+# The macro has only a typical view, so it serves both corners. Its own
+# derate is set in the constraints.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_liberty -corner slow $::env(MACRO_LIB)
+read_liberty -corner fast $::env(MACRO_LIB)
+
+# ============================================================================
+# Stage input and constraints
+# ============================================================================
+
+proc read_physical_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  read_lef $::env(MACRO_LEF)
+}
+
+proc load_stage {stage} {
+  read_db $::build_dir/$stage/$::design.odb
+  read_constraints
+}
+
+# A constraint whose object matches nothing stops the stage
+proc read_constraints {} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $::env(FUNC_SDC)} message]
+  set sdc_messages [sta::redirect_string_end]
+  puts -nonewline $sdc_messages
+  if {$failed} {
+    error $message
+  }
+  if {[regexp {not found|no valid objects} $sdc_messages]} {
+    error "$::env(FUNC_SDC) names objects that do not exist"
+  }
+
+  source $::env(LAYER_RC_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc write_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$::design.odb
+}
+
+# ============================================================================
+# Checks shared by the stages
+# ============================================================================
+
+proc check_supply_pins {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "$unconnected supply pins are not connected"
+  }
+}
+
+proc check_endpoints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set setup_messages [sta::redirect_string_end]
+  puts -nonewline $setup_messages
+  if {[regexp -nocase {unconstrained} $setup_messages]} {
+    error "the design has unconstrained endpoints"
+  }
+}
+
+# Macros are placed, fixed, on the manufacturing grid, inside the core and
+# clear of each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name is outside the core"
+    }
+    foreach other $boxes {
+      lassign $other x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        error "macro $name overlaps another macro"
+      }
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  puts "Macros: [llength $boxes] placed legally"
+}
+
+proc report_vt_share {} {
+  set counts {L 0 R 0 SL 0}
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  set line "Vt share of $total cells:"
+  dict for {vt count} $counts {
+    append line [format " %sVT %.1f%%" $vt [expr {100.0 * $count / $total}]]
+  }
+  puts $line
+  if {[dict get $counts SL] > $::env(SLVT_MAX_SHARE) * $total} {
+    error "SLVT cells are over [expr {100 * $::env(SLVT_MAX_SHARE)}]% of the cells"
+  }
+}

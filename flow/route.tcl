@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Detailed routing on the derived seven-metal stack
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage grt
+set_propagated_clock [all_clocks]
+
+set output_dir $build_dir/route
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+# The global route guides are in the database; the router stays within M2 to M7
+set_thread_count $::env(THREADS)
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $output_dir/route_drc.rpt \
+  -droute_end_iter $::env(DRT_ITERATIONS) \
+  -save_guide_updates -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "Routing: $violations violations after detailed routing"
+
+# ============================================================================
+# Fill and supply connections
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_supply_pins
+
+write_stage route

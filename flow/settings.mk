@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------------------
+# settings.mk
+# Flow settings shared by make and the stage scripts
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN               := stallion_eq
+export LANES                := 2
+export RTL_FILES            := $(sort $(wildcard rtl/*.sv))
+export FUNC_SDC             := constraints/func.sdc
+export BUILD_DIR            := build
+
+# ============================================================================
+# Kit and derived seven-metal stack
+# ============================================================================
+
+KIT_DIR                     := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE                  ?= /opt/eda/bin/python3
+STACK_DIR                   := $(BUILD_DIR)/platform
+
+export TECH_LEF             := $(STACK_DIR)/lef/asap7_tech_1x_201209.lef
+export TRACKS_TCL           := $(STACK_DIR)/openRoad/make_tracks.tcl
+export LAYER_RC_TCL         := $(STACK_DIR)/setRC.tcl
+export MACRO_LIB            := $(STACK_DIR)/lib/fakeregfile_64x64_nopower.lib
+export CELL_LEFS            := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                               $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                               $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEF            := $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+# Liberty by corner, LVT first: it supplies the flops and clock buffers
+LIB_DIR                     := $(KIT_DIR)/lib/NLDM
+VT_TAGS                     := LVT RVT SLVT
+cell_libs                   = $(foreach vt,$(VT_TAGS), \
+                               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIBS            := $(call cell_libs,SS)
+export FAST_LIBS            := $(call cell_libs,FF)
+export FLOP_LIB             := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export CLOCK_PERIOD_PS      := 941
+export DONT_USE_CELLS       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export TIE_LOW              := TIELOx1_ASAP7_75t_L L
+export TIE_HIGH             := TIEHIx1_ASAP7_75t_L H
+export PASS_BUFFER          := BUFx2_ASAP7_75t_L A Y
+export ABC_DRIVER           := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF          := 3.898
+export SLVT_MAX_SHARE       := 0.32
+
+# ============================================================================
+# Floorplan and power grid
+# ============================================================================
+
+export START_UTILIZATION    := 0.48
+export ASPECT_RATIO         := 5
+export CORE_MARGIN          := 1.08
+export MACRO_HALO           := 2.0
+export MACRO_CHANNEL        := 18.0
+export SITE                 := asap7sc7p5t
+export TAP_CELL             := TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE         := 25
+export PIN_LAYER_HORIZONTAL := M4
+export PIN_LAYER_VERTICAL   := M5
+export MIN_ROUTING_LAYER    := M2
+export MAX_ROUTING_LAYER    := M7
+export FEED_PITCH           := 40.0
+export FEED_ROWS            := 16.0 56.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export THREADS              := 6
+export PLACE_DENSITY_MARGIN := 0.10
+
+# ============================================================================
+# Clock tree and post-tree repair
+# ============================================================================
+
+export CTS_CLUSTER_SIZE     := 20
+export CTS_CLUSTER_DIAMETER := 40
+export SETUP_MARGIN_PS      := 10
+export HOLD_MARGIN_PS       := 15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export GRT_ADJUST_M2        := 0.45
+export GRT_ADJUST_M3        := 0.30
+export GRT_ADJUST_UPPER     := 0.15
+export DRT_ITERATIONS       := 64
+export FILL_CELLS           := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
+                               DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                               DECAPx10_ASAP7_75t_L
+
+# ============================================================================
+# Settings that enter each stage's stamp
+# ============================================================================
+
+PLATFORM_SETTINGS           := STACK_DIR
+SYNTH_SETTINGS              := DESIGN LANES RTL_FILES MACRO_LIB SLOW_LIBS FLOP_LIB CLOCK_PERIOD_PS \
+                               DONT_USE_CELLS TIE_LOW TIE_HIGH PASS_BUFFER ABC_DRIVER ABC_LOAD_FF \
+                               SLVT_MAX_SHARE
+OPENROAD_SETTINGS           := DESIGN LANES FUNC_SDC TECH_LEF TRACKS_TCL LAYER_RC_TCL MACRO_LIB \
+                               CELL_LEFS MACRO_LEF SLOW_LIBS FAST_LIBS DONT_USE_CELLS THREADS \
+                               MIN_ROUTING_LAYER MAX_ROUTING_LAYER SLVT_MAX_SHARE
+FLOORPLAN_SETTINGS          := $(OPENROAD_SETTINGS) START_UTILIZATION ASPECT_RATIO CORE_MARGIN \
+                               MACRO_HALO MACRO_CHANNEL SITE TAP_CELL TAP_DISTANCE \
+                               PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+SCAN_SETTINGS               := $(OPENROAD_SETTINGS) TIE_LOW
+PDN_SETTINGS                := $(OPENROAD_SETTINGS) MACRO_HALO FEED_PITCH FEED_ROWS
+PLACE_SETTINGS              := $(OPENROAD_SETTINGS) PLACE_DENSITY_MARGIN
+DETAIL_PLACE_SETTINGS       := $(OPENROAD_SETTINGS)
+CTS_SETTINGS                := $(OPENROAD_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                               SETUP_MARGIN_PS HOLD_MARGIN_PS
+GRT_SETTINGS                := $(OPENROAD_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_ADJUST_M2 \
+                               GRT_ADJUST_M3 GRT_ADJUST_UPPER
+ROUTE_SETTINGS              := $(OPENROAD_SETTINGS) DRT_ITERATIONS FILL_CELLS
