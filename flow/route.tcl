@@ -15,11 +15,9 @@ set output_dir $build_dir/route
 # Detailed routing
 # ============================================================================
 
-# The global route guides are in the database; the router stays within M2 to M7
-set_thread_count $::env(THREADS)
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $output_dir/route_drc.rpt \
+# The router follows the global route guides, within the layers that the
+# constraints step set (M2 to M7)
+detailed_route -output_drc $output_dir/route_drc.rpt \
   -droute_end_iter $::env(DRT_ITERATIONS) \
   -save_guide_updates -verbose 1
 

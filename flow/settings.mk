@@ -79,7 +79,7 @@ export FEED_ROWS            := 16.0 56.0
 # Placement
 # ============================================================================
 
-export THREADS              := 6
+export THREADS              := 8
 export PLACE_DENSITY_MARGIN := 0.10
 
 # ============================================================================
@@ -88,6 +88,10 @@ export PLACE_DENSITY_MARGIN := 0.10
 
 export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER := 40
+export CTS_BALANCE_WINDOW_PS := 70
+export CTS_BALANCE_ROUNDS   := 8
+export CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
+export CTS_MACRO_EARLY_PS   := 30
 export SETUP_MARGIN_PS      := 10
 export HOLD_MARGIN_PS       := 15
 
@@ -122,6 +126,8 @@ PDN_SETTINGS                := $(OPENROAD_SETTINGS) MACRO_HALO FEED_PITCH FEED_R
 PLACE_SETTINGS              := $(OPENROAD_SETTINGS) PLACE_DENSITY_MARGIN
 DETAIL_PLACE_SETTINGS       := $(OPENROAD_SETTINGS)
 CTS_SETTINGS                := $(OPENROAD_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                               CTS_BALANCE_WINDOW_PS CTS_BALANCE_ROUNDS CTS_DELAY_BUFFER \
+                               CTS_MACRO_EARLY_PS \
                                SETUP_MARGIN_PS HOLD_MARGIN_PS
 GRT_SETTINGS                := $(OPENROAD_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_ADJUST_M2 \
                                GRT_ADJUST_M3 GRT_ADJUST_UPPER

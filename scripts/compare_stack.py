@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-REMOVED_LAYERS = ("V7", "M8", "V8", "M9", "V9")
+REMOVED_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
 LAYER_PATTERN = re.compile(r"\b(" + "|".join(REMOVED_LAYERS) + r")\b")
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -240,8 +240,9 @@ def main():
     derived = Path(arguments.derived)
     failed = False
 
-    # every derived file must be one of the compared views
-    expected = {name for name, _, _, _ in VIEWS}
+    # every derived file must be one of the compared views; the build's own
+    # log and content stamp sit beside them
+    expected = {name for name, _, _, _ in VIEWS} | {"platform.log", "stamp"}
     if derived.is_dir():
         for path in sorted(derived.rglob("*")):
             name = path.relative_to(derived).as_posix()

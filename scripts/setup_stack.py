@@ -10,7 +10,10 @@ import re
 import sys
 from pathlib import Path
 
-REMOVED_LAYERS = ("M8", "M9", "V7", "V8", "V9")
+# Pad is reached only through V9. Left in place it is a routing layer directly
+# above M7 with no cut layer between them, and the detailed router's track
+# assignment then stops with a segmentation fault, so it goes with M9.
+REMOVED_LAYERS = ("M8", "M9", "V7", "V8", "V9", "Pad")
 LAYER_PATTERN = re.compile(r"\b(" + "|".join(REMOVED_LAYERS) + r")\b")
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -114,9 +117,8 @@ def routing_layers(lines):
 
 # OpenRCX reads its rules by position: LayerCount fixes how many tables follow
 # each header, and a layer is named by its routing level in the LEF. Dropping
-# M8 and M9 therefore also moves every level above them down by two, so the
-# LayerCount line and the level numbers of the remaining upper layer (Pad) are
-# renumbered. No table value is touched. The kit file left as it is still
+# M8, M9 and Pad therefore leaves the LayerCount line and any level numbers
+# above them to be renumbered. No table value is touched. The kit file left as it is still
 # reads without a message but gives different parasitics on the derived LEF.
 RCX_HEADER = re.compile(r"^Metal (\d+) (RESOVER|OVERUNDER|DIAGUNDER|UNDER|OVER)\b(.*)$",
                         re.DOTALL)

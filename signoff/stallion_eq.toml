@@ -74,3 +74,46 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# Feed points of the specification: M7, 40 um pitch per net, two rows 16 and 56 um
+# above the core's south edge (die coordinates, core offset 1.08 um)
+sources.VDD = [
+  ["M7", 14.532, 17.080], ["M7", 54.532, 17.080], ["M7", 94.532, 17.080], ["M7", 134.532, 17.080],
+  ["M7", 174.532, 17.080], ["M7", 214.532, 17.080], ["M7", 254.532, 17.080], ["M7", 294.532, 17.080],
+  ["M7", 14.532, 57.080], ["M7", 54.532, 57.080], ["M7", 94.532, 57.080], ["M7", 134.532, 57.080],
+  ["M7", 174.532, 57.080], ["M7", 214.532, 57.080], ["M7", 254.532, 57.080], ["M7", 294.532, 57.080]
+]
+sources.VSS = [
+  ["M7", 19.532, 17.080], ["M7", 59.532, 17.080], ["M7", 99.532, 17.080], ["M7", 139.532, 17.080],
+  ["M7", 179.532, 17.080], ["M7", 219.532, 17.080], ["M7", 259.532, 17.080], ["M7", 299.532, 17.080],
+  ["M7", 19.532, 57.080], ["M7", 59.532, 57.080], ["M7", 99.532, 57.080], ["M7", 139.532, 57.080],
+  ["M7", 179.532, 57.080], ["M7", 219.532, 57.080], ["M7", 259.532, 57.080], ["M7", 299.532, 57.080]
+]
+
+# ============================================================================
+# Clock-domain crossings and asynchronous inputs
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["dsp_rst_n", "tap_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset pin enters a two-flop reset synchronizer on every clock that uses it"
+
+[[crossing]]
+scheme = "other"
+from   = ["dsp_rst_n", "tap_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester holds every reset inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap_update.swap_request*", "u_bank_control.swap_acknowledge*", "u_bank_control.active_bank*",
+          "u_bank_control.u_parity_count.count_gray*", "u_bank_control.u_swap_count.count_gray*",
+          "u_bank_control.*u_saturation_count.count_gray*"]
+reason = "swap handshake levels, active-bank bits and Gray-coded counts, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap_update.swap_index*"]
+reason = "the swap index is held from before the request rises until the acknowledge returns, and is used only when the synchronized request rises"
