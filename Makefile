@@ -11,7 +11,7 @@ include flow/settings.mk
 YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-.PHONY: all ci stack-compare stack-bad-inputs bench signoff-function check-floorplan \
+.PHONY: all ci signoff scan-shift scan-bad-inputs stack-compare stack-bad-inputs bench signoff-function check-floorplan \
         floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route clean-flow
 
 all: detail_place
@@ -164,6 +164,33 @@ floorplan-bad-inputs: scan_stitch
 
 signoff-early: scan_stitch
 	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DB) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_early
+
+# ============================================================================
+# Own sign-off checks and the final stage
+# ============================================================================
+
+-include mk/final.mk
+include mk/checks.mk
+
+# ============================================================================
+# Scan shift simulation and full sign-off
+# ============================================================================
+
+scan-shift: final
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final/$(DESIGN).v $(CHAINS_FILE) --work $(BUILD_DIR)/scan_sim
+
+scan-bad-inputs: final
+	python3 tests/cases/scan/run_bad_inputs.py $(BUILD_DIR)/final/$(DESIGN).v $(CHAINS_FILE)
+
+# Every step runs; the verdict of the command and of each own check is kept
+signoff:
+	scripts/ci_steps.sh \
+	  build "$(MAKE) route final gds views" \
+	  command "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full" \
+	  stack "$(MAKE) stack-compare stack-bad-inputs" \
+	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs" \
+	  checks "$(MAKE) checks check-bad-inputs" \
+	  scan "$(MAKE) scan-shift scan-bad-inputs"
 
 # ============================================================================
 # Continuous integration

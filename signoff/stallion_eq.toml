@@ -49,6 +49,14 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# Scan ports are idle in functional mode; each keeps at least 40% of the
+# dsp_clk period each way against its chain's clock
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+output_ns = [0.0, 0.376]
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
