@@ -12,7 +12,7 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 
 .PHONY: all ci signoff scan-shift scan-bad-inputs stack-compare stack-bad-inputs bench signoff-function check-floorplan \
-        floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route clean-flow
+        floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route fill clean-flow
 
 all: detail_place
 
@@ -83,6 +83,7 @@ DETAIL_DB       := $(BUILD_DIR)/detail_place/$(DESIGN).odb
 CTS_DB          := $(BUILD_DIR)/cts/$(DESIGN).odb
 GRT_DB          := $(BUILD_DIR)/grt/$(DESIGN).odb
 ROUTE_DB        := $(BUILD_DIR)/route/$(DESIGN).odb
+FILL_DB         := $(BUILD_DIR)/fill/$(DESIGN).odb
 
 synth: platform
 	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB),$(SYNTH_SETTINGS),$(YOSYS) -c flow/synth.tcl)
@@ -113,6 +114,9 @@ grt: cts
 
 route: grt
 	$(call run_stage,route,flow/route.tcl $(OPENROAD_COMMON) $(GRT_DB),$(ROUTE_SETTINGS),$(OPENROAD) flow/route.tcl)
+
+fill: route
+	$(call run_stage,fill,flow/fill.tcl $(OPENROAD_COMMON) $(ROUTE_DB),$(FILL_SETTINGS),$(OPENROAD) flow/fill.tcl)
 
 # ============================================================================
 # Stack checks
@@ -185,7 +189,7 @@ scan-bad-inputs: final
 # Every step runs; the verdict of the command and of each own check is kept
 signoff:
 	scripts/ci_steps.sh \
-	  build "$(MAKE) route final gds views" \
+	  build "$(MAKE) fill final gds views" \
 	  command "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full" \
 	  stack "$(MAKE) stack-compare stack-bad-inputs" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs" \
@@ -214,4 +218,4 @@ ci:
 # ============================================================================
 
 clean-flow:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn place scan_stitch detail_place cts grt route)
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan pdn place scan_stitch detail_place cts grt route fill)

@@ -6,7 +6,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage fill
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -24,12 +24,4 @@ detailed_route -output_drc $output_dir/route_drc.rpt \
 set violations [detailed_route_num_drvs]
 puts "Routing: $violations violations after detailed routing"
 
-# ============================================================================
-# Fill and supply connections
-# ============================================================================
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_supply_pins
-
 write_stage route

@@ -103,9 +103,9 @@ export GRT_ADJUST_M2        := 0.45
 export GRT_ADJUST_M3        := 0.30
 export GRT_ADJUST_UPPER     := 0.15
 export DRT_ITERATIONS       := 64
-export FILL_CELLS           := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L \
-                               DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
-                               DECAPx10_ASAP7_75t_L
+export FILL_CELLS           := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                                 DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                                 DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # ============================================================================
 # Settings that enter each stage's stamp
@@ -131,4 +131,5 @@ CTS_SETTINGS                := $(OPENROAD_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER
                                SETUP_MARGIN_PS HOLD_MARGIN_PS
 GRT_SETTINGS                := $(OPENROAD_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_ADJUST_M2 \
                                GRT_ADJUST_M3 GRT_ADJUST_UPPER
-ROUTE_SETTINGS              := $(OPENROAD_SETTINGS) DRT_ITERATIONS FILL_CELLS
+ROUTE_SETTINGS              := $(OPENROAD_SETTINGS) DRT_ITERATIONS
+FILL_SETTINGS               := $(OPENROAD_SETTINGS) FILL_CELLS

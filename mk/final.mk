@@ -34,8 +34,8 @@ FINAL_GDS                   := $(FINAL_DIR)/$(DESIGN).gds
 # Final database, DEF, netlist and parasitics
 # ============================================================================
 
-final: route
-	$(call run_stage,final,flow/final.tcl $(OPENROAD_COMMON) $(ROUTE_DB) $(RCX_RULES),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
+final: fill
+	$(call run_stage,final,flow/final.tcl $(OPENROAD_COMMON) $(FILL_DB) $(RCX_RULES),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
 
 # ============================================================================
 # GDS
