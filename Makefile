@@ -71,7 +71,8 @@ platform:
 
 PLATFORM_FILES  := $(TECH_LEF) $(TRACKS_TCL) $(LAYER_RC_TCL) $(MACRO_LIB) $(MACRO_LEF) \
                    $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
-OPENROAD_COMMON := flow/common.tcl $(PLATFORM_FILES) $(FUNC_SDC) constraints/*.sdc
+OPENROAD_COMMON := flow/common.tcl $(PLATFORM_FILES) $(FUNC_SDC) constraints/environment.sdc \
+                   constraints/crossings.sdc
 
 SYNTH_NETLIST   := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB    := $(BUILD_DIR)/floorplan/$(DESIGN).odb

@@ -21,6 +21,10 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds every reset inactive while shifting. With the synchronizers
+# bypassed, the reset pins otherwise reach the tap readies combinationally.
+set_case_analysis 1 [get_ports {dsp_rst_n tap_rst_n reg_rst_n}]
+
 source constraints/environment.sdc
 
 # ============================================================================

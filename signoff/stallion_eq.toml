@@ -99,6 +99,17 @@ sources.VSS = [
 ]
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+
+# The register map has no writable field above bit 3 (CLEAR uses bits 3 to 0,
+# STATUS bit 1), so these data bits of the register port are read by nothing
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the map has a writable bit above bit 3"
+
+# ============================================================================
 # Clock-domain crossings and asynchronous inputs
 # ============================================================================
 
@@ -107,12 +118,6 @@ scheme = "reset"
 from   = ["dsp_rst_n", "tap_rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "each reset pin enters a two-flop reset synchronizer on every clock that uses it"
-
-[[crossing]]
-scheme = "other"
-from   = ["dsp_rst_n", "tap_rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds every reset inactive while shifting"
 
 [[crossing]]
 scheme = "synchroniser"
