@@ -1,6 +1,6 @@
-==============
+================
 Stallion-EQ runs
-==============
+================
 
 Every run below is the flow of this repository at the commit named, with
 8 OpenROAD threads unless stated. Slack is in ps at SS for setup and at FF for
@@ -20,7 +20,8 @@ C1      6b4c0ae     Clock tree, macros     +71.8    0      +6.7    n/a       n/a
 A       6b4c0ae     Global route, then     +47.8    0      +14.4   0         crash  10,617     52,830
                     router crash
 B       b200ea0     Global route           +35.7    0      +14.5   0         n/a    10,612     52,766
-B       b200ea0     Detailed route         RUN_B_ROUTE
+B       6952c00     Routed, filled,        +67.5    0      +4.8    0         0      10,612     50,010
+                    signed off (OPEN)
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Run records:
@@ -30,3 +31,10 @@ Run records:
   um).
 * The clock tree runs C1, A and B are described in the clock tree record.
 * The router crash of run A is described in the route crash record.
+* The first full sign-off of run B is described in the first sign-off record;
+  its figures are in signoff.csv.
+
+Run B's WNS and hold are the sign-off command's, over both modes and the SS,
+TT and FF corners. DRC 0 is the router's count; the kit deck found no marker
+outside the rules that stock blocks break. Area is the design area reported by
+the global route stage; the final stage reports 6,786 um2 of standard cells.

@@ -10,16 +10,47 @@ matrices on tap_clk and swaps them in atomically, and a register port on reg_clk
 reports event counts and the active banks. The block is built flat on ASAP7 with
 a seven-metal stack derived from the installed kit, at 1.0625 GHz.
 
-![Placement of the block: lane 0 blue, lane 1 green, input staging and bank control orange, tap update purple, register file red, macros grey, M7 straps red lines](runs/layout.png)
+![Routed block, 311.9 x 62.4 um core: lane 0 blue, lane 1 green, input staging and bank control orange, tap update purple, register file red, clock buffers yellow, macros grey, M7 straps red](runs/layout.png)
 
-**Status: not signed off.** RESULTS_STATUS
+**Status: not signed off.** The first full pass (run B, database of commit
+b200ea0 with the fill stage of 6952c00, sign-off configuration of dff349d) routes
+to zero violations and passes timing in both modes at SS, TT and FF, DRC, LVS,
+equivalence, gate-level simulation, coverage and mutants. Two items stay open in
+`signoff/pending`: static IR drop (3.59% on VDD, 3.24% on VSS, limit 3%) and the
+clock-pin slew of 13 tap_clk pins (98.8 ps at TT, limit 60 ps). The RTL is not
+yet declared frozen. The flow's stage inputs changed after run B (the Makefile
+no longer hashes shift.sdc), so `make` rebuilds the database before it is reused.
 
 ## Targets and measured results
 
 The table gives each target of the specification with the measured figure and
 the run or commit that produced it.
 
-RESULTS_TABLE
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +67.5 ps, hold +4.8 ps, both modes, SS/TT/FF, extracted | signoff, run B |
+| Throughput | 1 vector per lane per clock | 1.0000 | bench `test=workload` |
+| Latency | at most 8 cycles, fixed | 7, spread 0 | bench, every run |
+| dsp_clk skew | at most 80 ps | 68.4 ps at SS (50.7 ps at FF) | `make check-clock-tree`, run B |
+| dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 327.9 ps mean at SS | `make check-clock-tree`, run B |
+| Ports against neighbour clocks | no negative slack | pass at SS and FF | `make check-neighbor-ports`, run B on global-route parasitics |
+| SLVT share | at most 32% of cells | 1.2% (LVT 16.6%, RVT 82.2%) | `make check-vt-share`, run B |
+| Strap share | at most 25% of M6 and of M7 tracks | M6 10.7%, M7 10.8% | `make check-strap-share`, run B |
+| Static IR drop | at most 3% per rail | **VDD 3.59%, VSS 3.24%** (open) | signoff `ir`, run B, 70.5 mW |
+| Clock-pin slew | at most 60 ps at TT | **98.8 ps on 13 pins** (open) | signoff `clocks`, run B |
+| Outline | 5:1 from 48% starting utilization | 311.904 x 62.370 um core (231 rows x 5,776 sites), 48.0% | floorplan stage |
+| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 42,960 cells synthesized, 50,010 placed | synthesis and final stage, run B |
+| Routing | no violation, M1 to M7 only | 0 router violations, DRC and LVS pass | signoff, run B |
+| Derived stack | removals only, no shape above M7 | compare PASS, GDS layer check PASS | `make stack-compare`, gds stage |
+| Scan | 12 chains, 10 dsp, 1 tap, 1 reg | 498 or 499 flops per dsp chain, 311 tap, 355 reg; shift simulation PASS | `scan_shift_sim.py` on run B's netlist |
+| Reset | no control output unknown after reset | PASS | `make check-reset-unknown` |
+| Bench | coverage 90%, mutants | lines 100%, branches 100%, mutants 29 of 30 and 20 of 20 | signoff function, commit 6952c00 |
+| Power | workload | 70.5 mW (macros at 2 mW each) | signoff `power`, run B |
+
+One mutant survives: the clock-gate enable of a row's E4 register stuck at 1.
+It only clocks E4 in idle cycles, whose contents E5 never loads, so no output
+can show it. Figures on the register file macros rest on their typical-only
+Liberty view with a 10% derate and are estimates.
 
 ## Building and testing
 
