@@ -468,15 +468,20 @@ pins. It is built with LVT buffers and clock wire estimates for M5. The table
 below gives its targets at SS, measured by the project's own clock script over
 every sink. The Measured column is filled from the run records.
 
-=====================================  ============================  ========
+=====================================  ============================  ==========
 Item                                   Target                        Measured
-=====================================  ============================  ========
-Skew over all sinks, macros included   80 ps or less
-Insertion delay (mean arrival)         350 ps, tolerance +0/-30 ps,
+=====================================  ============================  ==========
+Skew over all sinks, macros included   80 ps or less                 93.6 ps
+                                                                     (flops
+                                                                     68.4 ps)
+Insertion delay (mean arrival)         350 ps, tolerance +0/-30 ps,  327.9 ps
                                        so 320 to 350 ps
-Macro rclk arrival                     Up to 40 ps before the flop
-                                       mean, within the skew
-=====================================  ============================  ========
+Macro rclk arrival                     Up to 40 ps before the flop   25.2 ps
+                                       mean, within the skew         early
+=====================================  ============================  ==========
+
+The measured figures are from the project's clock check on run B, the first
+routed database, with extracted parasitics.
 
 Both neighbours clock their port registers with an insertion delay of 350 ps. A
 tree slower than that shortens the output window towards the south neighbour
@@ -523,9 +528,9 @@ The feed points lie on a 40 um pitch for each net in two rows, 16 um and 56 um
 above the core's south edge, so that no cell is more than about 20 um from a
 row. Each row has one column of points per 40 um of core width, rounded. Each
 point lands on an M7 strap of its own net, which works because the 10 um M7
-pitch divides 40 um. The first VDD strap lies at the margin that would centre
-the columns, taken modulo 10 um, from the core's west edge, and the points of
-each net start on its first strap. The sign-off configuration lists exactly
+pitch divides 40 um. The columns are centred on the core, and the first VDD
+strap lies at that centring margin taken modulo 10 um from the core's west edge,
+so that every column lands on a strap. The sign-off configuration lists exactly
 these points as the power sources. The table below gives their coordinates for
 the first floorplan, from the core's south-west corner. The die origin lies
 1.08 um further south and west.
@@ -533,8 +538,8 @@ the first floorplan, from the core's south-west corner. The die origin lies
 =====  ==========================  =============================  ======
 Net    y                           x                              Points
 =====  ==========================  =============================  ======
-VDD    16.000 um and 56.000 um     3.452 + 40n um, n = 0 to 7     16
-VSS    16.000 um and 56.000 um     8.452 + 40n um, n = 0 to 7     16
+VDD    16.000 um and 56.000 um     13.452 + 40n um, n = 0 to 7    16
+VSS    16.000 um and 56.000 um     18.452 + 40n um, n = 0 to 7    16
 =====  ==========================  =============================  ======
 
 Straps may take at most 25% of the M6 and of the M7 tracks, measured by the
@@ -758,16 +763,16 @@ Latency                                  7 cycles, fixed (limit 8)              
                                                                                        the RTL
 Throughput                               1 vector per lane per clock                   1.0000 in test=workload on the
                                                                                        RTL
-dsp_clk skew                             80 ps or less
-dsp_clk insertion delay                  320 to 350 ps at SS
+dsp_clk skew                             80 ps or less                                 93.6 ps over all sinks in run B
+dsp_clk insertion delay                  320 to 350 ps at SS                           327.9 ps in run B
 SLVT cells                               32% of cells or less                          0.8% at the first placement
                                                                                        run (LVT 30%, RVT 69%)
 Strap share                              25% or less of M6 and of M7 tracks            17.1% of M6 and 14.3% of M7 on
                                                                                        the first floorplan
-Static IR drop                           3% or less per rail
+Static IR drop                           3% or less per rail                           3.59% VDD, 3.24% VSS in run B
 Outline                                  5:1 from 48% starting utilization             5.00 at 48.0% on the first
                                                                                        floorplan
-M8, M9 and their vias                    No shape
+M8, M9 and their vias                    No shape                                      None in run B's GDS
 =======================================  ============================================  ===============================
 
 15. Verification

@@ -236,6 +236,13 @@ foreach entry [lsort -index 1 [dict get $macro_arrivals dsp_clk]] {
 if {$flop_spread > $skew_limit} {
   lappend limit_misses [format "flop skew %.1f ps, limit %.0f ps" $flop_spread $skew_limit]
 }
+
+# Early macro clocks are allowed only within the skew, so the spread over all
+# sinks, macros included, is held to the same limit
+if {$all_high - $all_low > $skew_limit} {
+  lappend limit_misses [format "skew over all sinks %.1f ps, limit %.0f ps" \
+    [expr {$all_high - $all_low}] $skew_limit]
+}
 if {$flop_mean < $insertion_low || $flop_mean > $insertion_high} {
   lappend limit_misses [format "mean insertion delay %.1f ps, target %.0f to %.0f ps" \
     $flop_mean $insertion_low $insertion_high]

@@ -15,9 +15,12 @@ a seven-metal stack derived from the installed kit, at 1.0625 GHz.
 **Status: not signed off.** The first full pass (run B, database of commit
 b200ea0 with the fill stage of 6952c00, sign-off configuration of dff349d) routes
 to zero violations and passes timing in both modes at SS, TT and FF, DRC, LVS,
-equivalence, gate-level simulation, coverage and mutants. Two items stay open in
+equivalence, gate-level simulation, coverage and mutants. Two items of the command stay open in
 `signoff/pending`: static IR drop (3.59% on VDD, 3.24% on VSS, limit 3%) and the
-clock-pin slew of 13 tap_clk pins (98.8 ps at TT, limit 60 ps). The RTL is not
+clock-pin slew of 13 tap_clk pins (98.8 ps at TT, limit 60 ps). One of the
+project's own checks misses too: the dsp_clk skew over all sinks is 93.6 ps
+against 80 ps, because three macro read clocks arrive up to 25 ps before the
+earliest flop. The RTL is not
 yet declared frozen. The flow's stage inputs changed after run B (the Makefile
 no longer hashes shift.sdc), so `make` rebuilds the database before it is reused.
 
@@ -31,7 +34,7 @@ the run or commit that produced it.
 | dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +67.5 ps, hold +4.8 ps, both modes, SS/TT/FF, extracted | signoff, run B |
 | Throughput | 1 vector per lane per clock | 1.0000 | bench `test=workload` |
 | Latency | at most 8 cycles, fixed | 7, spread 0 | bench, every run |
-| dsp_clk skew | at most 80 ps | 68.4 ps at SS (50.7 ps at FF) | `make check-clock-tree`, run B |
+| dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | flops 68.4 ps, **all sinks 93.6 ps** at SS (open) | `make check-clock-tree`, run B |
 | dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 327.9 ps mean at SS | `make check-clock-tree`, run B |
 | Ports against neighbour clocks | no negative slack | pass at SS and FF | `make check-neighbor-ports`, run B on global-route parasitics |
 | SLVT share | at most 32% of cells | 1.2% (LVT 16.6%, RVT 82.2%) | `make check-vt-share`, run B |
