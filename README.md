@@ -36,7 +36,7 @@ the run or commit that produced it.
 | Latency | at most 8 cycles, fixed | 7, spread 0 | bench, every run |
 | dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | flops 68.4 ps, **all sinks 93.6 ps** at SS (open) | `make check-clock-tree`, run B |
 | dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 327.9 ps mean at SS | `make check-clock-tree`, run B |
-| Ports against neighbour clocks | no negative slack | pass at SS and FF | `make check-neighbor-ports`, run B on global-route parasitics |
+| Ports against neighbour clocks | no negative slack | pass at SS and FF | `make check-neighbor-ports`, run B, extracted |
 | SLVT share | at most 32% of cells | 1.2% (LVT 16.6%, RVT 82.2%) | `make check-vt-share`, run B |
 | Strap share | at most 25% of M6 and of M7 tracks | M6 10.7%, M7 10.8% | `make check-strap-share`, run B |
 | Static IR drop | at most 3% per rail | **VDD 3.59%, VSS 3.24%** (open) | signoff `ir`, run B, 70.5 mW |
