@@ -59,6 +59,7 @@ database that upsizes their driver.
 3. What was not run
 ===================
 
-The hand-off views (LEF, Liberty per corner) were not yet written from this
-database. The DRC deck ran on 45 of the 224 windows of the die, as the command
+The hand-off views were written from this database afterwards (LEF abstract,
+Liberty at slow, typical and fast, one session per corner), but no top level has
+read them. The DRC deck ran on 45 of the 224 windows of the die, as the command
 samples them, and found only markers of the 14 rules that stock blocks break.

@@ -21,8 +21,10 @@ clock-pin slew of 13 tap_clk pins (98.8 ps at TT, limit 60 ps). One of the
 project's own checks misses too: the dsp_clk skew over all sinks is 93.6 ps
 against 80 ps, because three macro read clocks arrive up to 25 ps before the
 earliest flop. The RTL is not
-yet declared frozen. The GDS of run B was streamed and passes the layer check, but the hand-off views
-(LEF abstract, Liberty per corner) were not yet written from it. The flow's stage inputs changed after run B (the Makefile
+yet declared frozen. The GDS of run B was streamed and passes the layer check, and the hand-off views
+(LEF abstract with 448 pins on M1 to M7, Liberty at slow, typical and fast, flat
+SDC per mode, netlist, SPEF) were written from it by `make views`; no top level
+has read them yet. The flow's stage inputs changed after run B (the Makefile
 no longer hashes shift.sdc), so `make` rebuilds the database before it is reused.
 
 ## Targets and measured results
