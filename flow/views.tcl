@@ -65,7 +65,7 @@ if {$view in {func shift}} {
   read_parasitics slow
   read_parasitics fast
 
-  # Written flat, so that the file stands without the helper and the
+  # Written flat, so that the file stands without the port-budget procedures and the
   # environment files that the source constraints read
   read_sdc constraints/$view.sdc
   set_propagated_clock [all_clocks]
