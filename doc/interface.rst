@@ -383,12 +383,12 @@ in_valid (dsp_rst_n)      A vector captured at edge 1 (1 or 2)      Vectors capt
                           2 (and 3) and is low after edge 3 (4)
                           until release.
 tap_wr_ready and          Readies that were high stay high at       Both readies are low up to edge 3 (4). They rise at
-tap_swap_ready            edges 1 to 3 (1 to 4). A transfer at one  the first edge at which the synchronized
-(tap_rst_n)               of these edges completes its handshake,   acknowledge is low and no swap is in the pipeline,
-                          but its write may or may not reach the    which after a reset of the minimum length is edge 3
-                          shadow bank, and its swap may or may not  (4). They are high at edge 6 at the latest, so the
-                          flip its own subcarrier. Both readies     first transfer can be accepted between edges 4 and
-                          are low after edge 3 (4).                 6.
+tap_swap_ready            edges 1 and 2 (1 to 3). A transfer at     the first edge at which the synchronized
+(tap_rst_n)               one of these edges completes its          acknowledge is low and no swap is in the pipeline,
+                          handshake, but its write may or may not   which after a reset of the minimum length is edge 3
+                          reach the shadow bank, and its swap may   (4). They are high at edge 6 at the latest, so the
+                          or may not flip its own subcarrier. Both  first transfer can be accepted between edges 4 and
+                          readies are low from edge 3 (4) on.       6.
 reg_ack (reg_rst_n)       A request accepted at edge 1 or 2 (3) is  A request held from before release is accepted at
                           acknowledged. reg_ack is low after edge   edge 3 (4) and acknowledged at edge 4 (5). Every
                           3 (4) until release.                      count then reads 0 plus the events since release.

@@ -330,9 +330,9 @@ silicon. This cannot be avoided without feeding the raw reset into logic, and a
 port can still take a transfer in the cycles before that edge. On the north
 port a vector presented in the first cycle after dsp_rst_n falls can still reach
 E1 and count a parity error, although it is never delivered, and out_valid can
-stay high for up to two cycles after the fall. The tap readies are still high at
-the edge that clears the write pipeline, so a transfer at that edge completes
-its handshake and is lost. After release, vectors in the first two cycles are
+stay high for up to two cycles after the fall. The synchronized reset masks the
+tap readies, so they are already low at the edge that clears the write pipeline
+and no transfer is taken there. After release, vectors in the first two cycles are
 ignored, one in the third cycle may be served or ignored (it is served in
 simulation), and every vector from the fourth cycle on is served. After the
 clearing edge no port accepts a transfer until release. The Stallion-EQ

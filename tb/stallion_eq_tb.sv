@@ -1170,6 +1170,20 @@ module stallion_eq_tb;
     tap_drive();
   end
 
+  // Readies at the first and every later edge in tap reset
+  always @(negedge tap_clk) begin
+    bit reset_taken;
+
+    // Sampled late in the low phase, after the pin and test_mode have moved,
+    // because in test mode the pin reaches the logic without a synchronizer
+    #(0.45 * tap_period);
+    reset_taken = test_mode ? !tap_rst_n : tap_low(tap_edge - 1);
+    if (tap_edge >= 3 && !checks_off && reset_taken && (tap_wr_ready || tap_swap_ready)) begin
+      fail($sformatf("tap ready high at tap_clk edge %0d, where the synchronized tap reset is asserted",
+                     tap_edge + 1));
+    end
+  end
+
   // ==========================================================================
   // reg_clk side
   // ==========================================================================
