@@ -12,7 +12,7 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 
 .PHONY: all ci signoff scan-shift scan-bad-inputs stack-compare stack-bad-inputs bench signoff-function check-floorplan \
-        floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route fill clean-flow
+        floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route eco fill clean-flow
 
 all: detail_place
 
@@ -21,7 +21,7 @@ all: detail_place
 # ============================================================================
 
 # Key figures of every run are kept in build/figures.log
-FIGURE_LINES := ^(standard_cell|flops|clock_gates|buffers|vt_|Outline|Pins|Scan swap|Strap share|Feed points|Placement|Macros|Vt share|Utilization|Timing|Clock|Routing|worst slack|tns|Design area)
+FIGURE_LINES := ^(ECO|standard_cell|flops|clock_gates|buffers|vt_|Outline|Pins|Scan swap|Strap share|Feed points|Placement|Macros|Vt share|Utilization|Timing|Clock|Routing|worst slack|tns|Design area)
 
 # A stage runs again only when the content of its input files, its command or
 # the values of its settings change, never because of a date. Its stamp holds
@@ -84,6 +84,7 @@ DETAIL_DB       := $(BUILD_DIR)/detail_place/$(DESIGN).odb
 CTS_DB          := $(BUILD_DIR)/cts/$(DESIGN).odb
 GRT_DB          := $(BUILD_DIR)/grt/$(DESIGN).odb
 ROUTE_DB        := $(BUILD_DIR)/route/$(DESIGN).odb
+ECO_DB          := $(BUILD_DIR)/eco/$(DESIGN).odb
 FILL_DB         := $(BUILD_DIR)/fill/$(DESIGN).odb
 
 synth: platform
@@ -108,7 +109,7 @@ detail_place: scan_stitch
 	$(call run_stage,detail_place,flow/detail_place.tcl $(OPENROAD_COMMON) $(STITCH_DB),$(DETAIL_PLACE_SETTINGS),$(OPENROAD) flow/detail_place.tcl)
 
 cts: detail_place
-	$(call run_stage,cts,flow/cts.tcl $(OPENROAD_COMMON) $(DETAIL_DB),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
+	$(call run_stage,cts,flow/cts.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON) $(DETAIL_DB),$(CTS_SETTINGS),$(OPENROAD) flow/cts.tcl)
 
 grt: cts
 	$(call run_stage,grt,flow/grt.tcl $(OPENROAD_COMMON) $(CTS_DB),$(GRT_SETTINGS),$(OPENROAD) flow/grt.tcl)
@@ -116,8 +117,11 @@ grt: cts
 route: grt
 	$(call run_stage,route,flow/route.tcl $(OPENROAD_COMMON) $(GRT_DB),$(ROUTE_SETTINGS),$(OPENROAD) flow/route.tcl)
 
-fill: route
-	$(call run_stage,fill,flow/fill.tcl $(OPENROAD_COMMON) $(ROUTE_DB),$(FILL_SETTINGS),$(OPENROAD) flow/fill.tcl)
+eco: route
+	$(call run_stage,eco,flow/eco.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON) $(ROUTE_DB) $(RCX_RULES),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
+
+fill: eco
+	$(call run_stage,fill,flow/fill.tcl $(OPENROAD_COMMON) $(ECO_DB),$(FILL_SETTINGS),$(OPENROAD) flow/fill.tcl)
 
 # ============================================================================
 # Stack checks

@@ -515,11 +515,10 @@ Layer  Direction   Width     Pitch per net   Use
 =====  ==========  ========  ==============  ============================================
 M1     Horizontal  0.018 um  0.54 um         Follow-pin rails on every row boundary
 M2     Horizontal  0.018 um  0.54 um         Follow-pin rails on every row boundary
-M5     Vertical    0.120 um  5.4 um          Straps over the rows, VDD and VSS 2.7 um
-                                             apart
-M5     Vertical    0.120 um  2.7 um          Straps over every macro, whose supply pins
-                                             are M4 bars
-M6     Horizontal  0.288 um  5.4 um          Straps, VDD and VSS 2.7 um apart
+M5     Vertical    0.216 um  2.7 um          Straps over the rows and over every macro,
+                                             whose supply pins are M4 bars, VDD and VSS
+                                             1.35 um apart
+M6     Horizontal  0.416 um  5.4 um          Straps, VDD and VSS 2.7 um apart
 M7     Vertical    0.544 um  10.0 um         Straps, VDD and VSS 5.0 um apart, VDD
                                              first from the west
 =====  ==========  ========  ==============  ============================================
@@ -681,14 +680,18 @@ Macro input hold (FF)   50 ps + 8 ps, less up to       About 29 ps from a flop a
 -----------------------
 
 A track counts as taken when a minimum-width wire on it would overlap a strap or
-come closer to it than the spacing that the strap's width requires. The table
-below gives the strap share that the power-grid script measured on the first
-floorplan.
+come closer to it than the spacing that the strap's width requires. The
+power-grid script and the project's strap-share check both count this way. The
+table below gives the strap share that they measured on the grid of run C. The
+first grid (0.288 um on M6, 0.120 um on M5 every 5.4 um) took 17.1% of M6 and
+dropped 3.59% on VDD in run B, so M6 and M5 were widened as section 10 gives
+(run record on IR drop). M6 and M7 straps can be at most 0.544 um wide in this
+kit, and 0.544 um on M6 would take 26.6% of its tracks.
 
 =====  ===========  ========================  ===================  =====
 Layer  Track pitch  Straps                    Share                Limit
 =====  ===========  ========================  ===================  =====
-M6     0.064 um     0.288 um every 2.7 um     167 of 975, 17.1%    25%
+M6     0.064 um     0.416 um every 2.7 um     213 of 975, 21.8%    25%
 M7     0.064 um     0.544 um every 5.0 um     697 of 4,874, 14.3%  25%
 =====  ===========  ========================  ===================  =====
 
@@ -815,5 +818,32 @@ test=counters                      Every count through its wrap at two events a 
 
 Every run prints ``FIGURE latency_cycles``. The bench on the RTL at commit
 ffd701a passed all ten runs, with a latency of 7 cycles in each and 1.0000
-vectors per lane per clock in test=workload. These are the only measured bench
-figures so far.
+vectors per lane per clock in test=workload. The bench of commit 16183df also
+checks both tap readies at every tap_clk edge at which the synchronized tap
+reset is asserted, from the first such edge on (the pin itself in test mode).
+With the ready mask removed from the RTL, the ten earlier runs all passed and
+the new check fails reset_alone, reset_swap, reset_pairs and scan. All ten runs
+pass on the frozen RTL.
+
+16. RTL freeze
+==============
+
+The RTL is frozen at commit 4603d7f. The outline of section 11.2 (311.904 x
+62.370 um core, 231 rows of 5,776 sites, from 48% starting utilization at 5:1)
+is fixed with it. The table below lists the RTL changes made after the first
+synthesis, each with its reason.
+
+=======  ====================  =============================================================
+Commit   File                  Change and reason
+=======  ====================  =============================================================
+4603d7f  eq_tap_update.sv      The ready register is masked by the synchronized tap reset.
+                               Without the mask, the readies were still high at the edge
+                               at which the reset clears the write pipeline, so a transfer
+                               there completed its handshake and was lost, against the
+                               rule that no port accepts a transfer while the logic behind
+                               it is in reset.
+=======  ====================  =============================================================
+
+Routing, timing and the bench have called for no other change. A later RTL
+change needs a reason from a report, a review finding or a failing test, and is
+listed in this table.

@@ -42,13 +42,48 @@ set_wire_rc -signal -layer M3
 detailed_placement
 
 # ============================================================================
+# Long leaf nets
+# ============================================================================
+
+source flow/clock_leaves.tcl
+
+# dsp_clk keeps the builder's leaves, which balancing below depends on
+set long_leaves [long_clock_leaves [clock_tree_nets {tap_clk reg_clk}] $::env(CLOCK_LEAF_SPAN_UM)]
+set leaf_buffers [split_clock_leaves $long_leaves $::env(CLOCK_LEAF_SPAN_UM) \
+  $::env(CLOCK_LEAF_BUFFER) clock_leaf]
+puts "Clock: [llength $long_leaves] leaf nets wider than $::env(CLOCK_LEAF_SPAN_UM) um split by $leaf_buffers buffers"
+detailed_placement
+
+# Register clock pins over the slew target at the slow corner, on placement
+# estimates, get a larger leaf driver (or a split, if still wide). The
+# target leaves room under the 60 ps that sign-off reads at TT for the
+# routed wires.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set slow_pins [slow_clock_pins $::env(CTS_CLOCK_SLEW_PS)]
+  puts "Clock: slew round $round, [llength $slow_pins] register clock pins over $::env(CTS_CLOCK_SLEW_PS) ps at SS"
+  if {[llength $slow_pins] == 0} {
+    break
+  }
+  lassign [fix_slow_clock_pins $slow_pins $::env(CLOCK_LEAF_SPAN_UM) $::env(CLOCK_LEAF_BUFFER) \
+    clock_slew_$round {tap_clk reg_clk}] split resized
+  puts "Clock: $split leaf nets split, $resized drivers resized"
+  detailed_placement
+}
+
+# ============================================================================
 # Gate balancing on dsp_clk
 # ============================================================================
 
 # The tree builder balances gated branches against free ones only coarsely:
-# the first tree reached the end slices 110 ps before the centre. Each clock
-# gate whose sinks arrive on average more than the window before the latest
-# group gets a delay buffer on its clock input, round by round.
+# the first tree reached the end slices 110 ps before the centre. Run B then
+# held each group's mean within 70 ps of the latest group's mean and let the
+# macro read clocks run 30 ps further ahead: its flops spread 68.4 ps and all
+# sinks 93.6 ps at SS. Now every sink counts: each clock gate or macro whose
+# earliest sink arrives more than the window before the latest sink of all
+# gets a delay buffer on its clock input, round by round, unless that would
+# take its latest sink past the latest of all. The macros have no allowance
+# of their own, since their early schedule must stay within the skew.
 proc gate_of_sink {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -69,8 +104,7 @@ proc gate_of_sink {iterm} {
   return ""
 }
 
-# A register file read clock is a group of its own, and may run up to the
-# macro allowance ahead of the flops
+# A register file read clock is a group of its own
 proc dsp_group_latencies {} {
   set groups {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] dsp_clk] {
@@ -88,46 +122,60 @@ proc dsp_group_latencies {} {
   return $groups
 }
 
-proc group_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+proc list_min {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc list_max {values} {
+  return [tcl::mathfunc::max {*}$values]
 }
 
 set window [expr {$::env(CTS_BALANCE_WINDOW_PS) * 1e-12}]
+set step [expr {$::env(CTS_DELAY_STEP_PS) * 1e-12}]
 set delay_count 0
-for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+for {set round 1} {$round <= $::env(CTS_BALANCE_ROUNDS) + 1} {incr round} {
   estimate_parasitics -placement
   set groups [dsp_group_latencies]
   set latest 0
+  set earliest 1
   dict for {gate values} $groups {
-    set latest [expr {max($latest, [group_mean $values])}]
+    set latest [expr {max($latest, [list_max $values])}]
+    set earliest [expr {min($earliest, [list_min $values])}]
   }
-  set floor [expr {$latest - $window}]
-  set macro_floor [expr {$floor - $::env(CTS_MACRO_EARLY_PS) * 1e-12}]
+  # The first round's latest sink is the target: a delay buffer that came out
+  # slower than the step must not raise it round by round
+  if {$round == 1} {
+    set target $latest
+  }
+  set floor [expr {$target - $window}]
   set early {}
   dict for {gate values} $groups {
     if {$gate eq "free"} {
       continue
     }
-    set limit [expr {[string match "*/rclk" $gate] ? $macro_floor : $floor}]
-    if {[group_mean $values] < $limit} {
+    if {[list_min $values] < $floor && [list_max $values] + $step <= $target} {
       lappend early $gate
     }
   }
-  puts [format "Clock: balance round %d, latest group %.1f ps, %d of %d gates early" \
-    $round [expr {$latest * 1e12}] [llength $early] [dict size $groups]]
-  if {[llength $early] == 0} {
+  puts [format "Clock: balance round %d, sinks from %.1f to %.1f ps, target %.1f ps, %d of %d groups early" \
+    $round [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}] \
+    [llength $early] [dict size $groups]]
+  if {[llength $early] == 0 || $round > $::env(CTS_BALANCE_ROUNDS)} {
     break
   }
   foreach gate $early {
+    # A read clock pin loads 25 fF, which a BUFx2 drives with 160 ps of slew
     if {[string match "*/rclk" $gate]} {
       set inst [$block findInst [file dirname $gate]]
       set clock_pin rclk
+      set delay_cell $::env(CTS_MACRO_DELAY_BUFFER)
     } else {
       set inst [$block findInst $gate]
       set clock_pin CLK
+      set delay_cell $::env(CTS_DELAY_BUFFER)
     }
     incr delay_count
-    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) \
+    insert_buffer -buffer_cell $delay_cell \
       -load_pins [get_pins [$inst getName]/$clock_pin] \
       -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
 

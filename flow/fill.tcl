@@ -6,7 +6,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 
 # Rows carry the implant of their Vt, so each flavour needs its own fillers
 filler_placement $::env(FILL_CELLS)

@@ -31,10 +31,15 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Strap sizes
 # ============================================================================
 
-set m5_width       0.120
-set m5_pitch       5.400
+# Run B dropped 3.59% on VDD with M5 at 0.120 um every 5.4 um and M6 at
+# 0.288 um. On run B's placement, solved again with the grid rebuilt, M5 at
+# 0.216 um every 2.7 um and M6 at 0.416 um took the drop to about 0.69 of
+# that; wider M6 (0.544) would block more than 25% of its tracks, and a
+# denser M7 gained little (runs/ir_drop.rst)
+set m5_width       0.216
+set m5_pitch       2.700
 set macro_m5_pitch 2.700
-set m6_width       0.288
+set m6_width       0.416
 set m6_pitch       5.400
 set m7_width       0.544
 set m7_pitch       10.000

@@ -88,10 +88,14 @@ export PLACE_DENSITY_MARGIN := 0.10
 
 export CTS_CLUSTER_SIZE     := 20
 export CTS_CLUSTER_DIAMETER := 40
-export CTS_BALANCE_WINDOW_PS := 70
+export CLOCK_LEAF_SPAN_UM   := 50
+export CLOCK_LEAF_BUFFER    := BUFx4_ASAP7_75t_L
+export CTS_CLOCK_SLEW_PS    := 55
+export CTS_BALANCE_WINDOW_PS := 60
 export CTS_BALANCE_ROUNDS   := 8
 export CTS_DELAY_BUFFER     := BUFx2_ASAP7_75t_L
-export CTS_MACRO_EARLY_PS   := 30
+export CTS_MACRO_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+export CTS_DELAY_STEP_PS    := 40
 export SETUP_MARGIN_PS      := 10
 export HOLD_MARGIN_PS       := 15
 
@@ -103,6 +107,12 @@ export GRT_ADJUST_M2        := 0.45
 export GRT_ADJUST_M3        := 0.30
 export GRT_ADJUST_UPPER     := 0.15
 export DRT_ITERATIONS       := 64
+
+# The ECO stage repairs the routed database where a register clock pin sees
+# more than this slew at SS, or setup or hold slack is under its margin
+export ECO_CLOCK_SLEW_PS    := 60
+export ECO_SETUP_MARGIN_PS  := 0
+export ECO_HOLD_MARGIN_PS   := 2
 export FILL_CELLS           := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
@@ -127,9 +137,13 @@ PLACE_SETTINGS              := $(OPENROAD_SETTINGS) PLACE_DENSITY_MARGIN
 DETAIL_PLACE_SETTINGS       := $(OPENROAD_SETTINGS)
 CTS_SETTINGS                := $(OPENROAD_SETTINGS) CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
                                CTS_BALANCE_WINDOW_PS CTS_BALANCE_ROUNDS CTS_DELAY_BUFFER \
-                               CTS_MACRO_EARLY_PS \
+                               CLOCK_LEAF_SPAN_UM CLOCK_LEAF_BUFFER CTS_DELAY_STEP_PS CTS_CLOCK_SLEW_PS \
+                               CTS_MACRO_DELAY_BUFFER \
                                SETUP_MARGIN_PS HOLD_MARGIN_PS
 GRT_SETTINGS                := $(OPENROAD_SETTINGS) SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_ADJUST_M2 \
                                GRT_ADJUST_M3 GRT_ADJUST_UPPER
 ROUTE_SETTINGS              := $(OPENROAD_SETTINGS) DRT_ITERATIONS
+ECO_SETTINGS                := $(OPENROAD_SETTINGS) DRT_ITERATIONS CLOCK_LEAF_SPAN_UM CLOCK_LEAF_BUFFER \
+                               GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER \
+                               ECO_CLOCK_SLEW_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS RCX_RULES
 FILL_SETTINGS               := $(OPENROAD_SETTINGS) FILL_CELLS

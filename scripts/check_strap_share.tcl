@@ -30,15 +30,16 @@ if {[llength $supply_nets] == 0} {
 }
 
 # ============================================================================
-# Tracks covered by straps
+# Tracks taken by straps
 # ============================================================================
 
-# A track is covered when its centre line lies inside a supply wire that runs
-# along the layer's preferred direction. Short pieces under vias are not
-# straps, so a wire counts only when it is at least ten times as long as wide.
-# A track under a strap that stops short of the core's far end counts whole.
+# A track is taken when a minimum-width wire on it would overlap a strap or
+# come closer to it than the spacing that the strap's width requires. Short
+# pieces under vias are not straps, so a wire counts only when it is at least
+# ten times as long as wide. A track under a strap that stops short of the
+# core's far end counts whole.
 set failures 0
-puts [format "%-6s %-10s %8s %8s %8s %8s %8s" layer direction straps width_um tracks covered share]
+puts [format "%-6s %-10s %8s %8s %8s %8s %8s" layer direction straps width_um tracks taken share]
 
 foreach layer_name $strap_layers {
   set layer [$tech findLayer $layer_name]
@@ -82,7 +83,9 @@ foreach layer_name $strap_layers {
         if {$length < 10 * ($high - $low)} {
           continue
         }
-        lappend bands [list $low $high]
+        set spacing [$layer getSpacing [expr {$high - $low}] $length]
+        set half_wire [expr {[$layer getWidth] / 2}]
+        lappend bands [list [expr {$low - $spacing - $half_wire}] [expr {$high + $spacing + $half_wire}]]
         lappend widths [expr {$high - $low}]
       }
     }
@@ -90,15 +93,15 @@ foreach layer_name $strap_layers {
   set widths [lsort -integer -unique $widths]
 
   set total 0
-  set covered 0
+  set taken 0
   foreach track $tracks {
     if {$track < $core_low || $track > $core_high} {
       continue
     }
     incr total
     foreach band $bands {
-      if {$track >= [lindex $band 0] && $track <= [lindex $band 1]} {
-        incr covered
+      if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
+        incr taken
         break
       }
     }
@@ -112,12 +115,12 @@ foreach layer_name $strap_layers {
     exit 1
   }
 
-  set share [expr {100.0 * $covered / $total}]
+  set share [expr {100.0 * $taken / $total}]
   set width_text [join [lmap width $widths {format %.3f [expr {double($width) / $dbu}]}] /]
   puts [format "%-6s %-10s %8d %8s %8d %8d %7.1f%%" $layer_name [string tolower $direction] \
-    [llength $bands] $width_text $total $covered $share]
+    [llength $bands] $width_text $total $taken $share]
   if {$share > $share_limit_pct} {
-    puts [format "FAIL %s: straps cover %.1f%% of the tracks, limit %.0f%%" $layer_name $share $share_limit_pct]
+    puts [format "FAIL %s: straps take %.1f%% of the tracks, limit %.0f%%" $layer_name $share $share_limit_pct]
     incr failures
   }
 }

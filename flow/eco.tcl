@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# ECO stage on the routed database: the last slew, setup and hold misses
+# ----------------------------------------------------------------------------
+
+# The routed database is timed on parasitics extracted from its wires. Where
+# a register's clock pin sees more slew than the limit at the slow corner, or
+# setup or hold is missed, the stage repairs it: the leaf net is split or its
+# driver resized, timing is repaired, only new and resized cells are
+# legalised, and the design is routed again. With nothing to repair the
+# routed database passes through unchanged.
+
+source flow/common.tcl
+source flow/clock_leaves.tcl
+
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set output_dir $build_dir/eco
+file mkdir $output_dir
+
+set slew_limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
+
+# ============================================================================
+# Timing on extracted parasitics
+# ============================================================================
+
+# The rules hold one RC model, which serves both corners
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_read {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc report_state {label limit} {
+  set slow [slow_clock_pins $limit]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts [format "ECO %s: %d register clock pins over %.0f ps at SS%s, worst setup %s ps, worst hold %s ps" \
+    $label [llength $slow] $limit \
+    [expr {[llength $slow] ? [format " (worst %.1f ps at %s)" {*}[lindex $slow 0]] : ""}] \
+    [sta::format_time $setup 1] [sta::format_time $hold 1]]
+  return [list $slow $setup $hold]
+}
+
+extract_and_read $output_dir/routed.spef
+lassign [report_state "before" $slew_limit] slow_pins setup hold
+
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+if {[llength $slow_pins] == 0 && $setup >= $setup_margin && $hold >= $hold_margin} {
+  puts "ECO: nothing to repair, the routed database passes through"
+  write_stage eco
+  exit
+}
+
+# ============================================================================
+# Edits
+# ============================================================================
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Slow clock pins: a wide leaf net is split at half the tree stage's span,
+# any other gets a larger driver
+lassign [fix_slow_clock_pins $slow_pins [expr {$::env(CLOCK_LEAF_SPAN_UM) / 2.0}] \
+  $::env(CLOCK_LEAF_BUFFER) eco_clock_leaf {tap_clk reg_clk}] split resized
+puts "ECO: $split clock leaf nets split, $resized clock drivers resized"
+
+# The database holds no guides, so repair works on placement estimates
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+
+# Only new and resized cells move
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO: [llength $changed] cells new or resized"
+
+# ============================================================================
+# Routing again
+# ============================================================================
+
+# An incremental route of the touched nets alone ran away on this database
+# (close to a million violations in the router's first iteration), so the
+# edited placement is routed again whole, from new guides, as in the global
+# and detailed routing stages
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+
+set_global_routing_layer_adjustment M2 $::env(GRT_ADJUST_M2)
+set_global_routing_layer_adjustment M3 $::env(GRT_ADJUST_M3)
+set_global_routing_layer_adjustment M4-M7 $::env(GRT_ADJUST_UPPER)
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $output_dir/congestion.rpt
+
+detailed_route -output_drc $output_dir/eco_drc.rpt \
+  -droute_end_iter $::env(DRT_ITERATIONS) -save_guide_updates -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Routing: $violations violations after the ECO's detailed routing"
+if {$violations > 0} {
+  error "the ECO's detailed routing left $violations violations"
+}
+
+# ============================================================================
+# Timing after the ECO
+# ============================================================================
+
+extract_and_read $output_dir/eco.spef
+lassign [report_state "after" $slew_limit] slow_pins setup hold
+report_checks -path_delay min -group_path_count 5 -digits 1 > $output_dir/hold.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $output_dir/setup.rpt
+
+write_stage eco
