@@ -53,9 +53,11 @@ lassign [report_state "before" $slew_limit] slow_pins setup hold
 
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN_PS) * 1e-12}]
+# Extraction drops the router's patch wires from the database in memory, so
+# the routed database is copied as it was written
 if {[llength $slow_pins] == 0 && $setup >= $setup_margin && $hold >= $hold_margin} {
   puts "ECO: nothing to repair, the routed database passes through"
-  write_stage eco
+  file copy -force $build_dir/route/$design.odb $output_dir/$design.odb
   exit
 }
 
@@ -68,11 +70,76 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Slow clock pins: a wide leaf net is split at half the tree stage's span,
-# any other gets a larger driver
-lassign [fix_slow_clock_pins $slow_pins [expr {$::env(CLOCK_LEAF_SPAN_UM) / 2.0}] \
+# Slow clock pins whose leaf driver is already the largest buffer: run C's
+# tree left one dsp_clk register 82 um from its BUFx24 leaf driver (76 ps of
+# slew at SS). Each group of sinks away from the driver gets its own buffer,
+# and the group nearest the driver stays on it, so that only the distant
+# sinks take the extra level.
+set span_um [expr {$::env(CLOCK_LEAF_SPAN_UM) / 2.0}]
+set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+set outlier_nets {}
+set other_pins {}
+foreach entry $slow_pins {
+  set net [[sta::sta_to_db_pin [get_pins [lindex $entry 1]]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [clock_driver_upsize [[$driver getMaster] getName]] eq ""
+      && [llength [long_clock_leaves [list $net] $span_um]] == 1} {
+    if {[lsearch -exact $outlier_nets $net] < 0} {
+      lappend outlier_nets $net
+    }
+  } else {
+    lappend other_pins $entry
+  }
+}
+set outlier_buffers 0
+foreach net $outlier_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_x [lindex [iterm_centre $iterm] 0]
+    }
+  }
+  set far {}
+  foreach iterm [clock_leaf_loads $net] {
+    if {abs([lindex [iterm_centre $iterm] 0] - $driver_x) > $span} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  # The far sinks move to a net of their own, which is then split by location
+  incr outlier_buffers
+  insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -load_pins $far \
+    -buffer_name eco_clock_far_$outlier_buffers -net_name eco_clock_far_net_$outlier_buffers
+  set far_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+  set far_driver ""
+  foreach iterm [$far_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set far_driver [$iterm getInst]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach pin $far {
+    lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $far_driver setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $far_driver setPlacementStatus PLACED
+  puts "ECO: [llength $far] sinks of [$net getName] more than $span_um um from its driver moved behind [$far_driver getName]"
+}
+
+# The rest: a wide tap_clk or reg_clk leaf net is split at half the tree
+# stage's span, any other leaf gets a larger driver
+lassign [fix_slow_clock_pins $other_pins $span_um \
   $::env(CLOCK_LEAF_BUFFER) eco_clock_leaf {tap_clk reg_clk}] split resized
-puts "ECO: $split clock leaf nets split, $resized clock drivers resized"
+puts "ECO: $outlier_buffers buffers for distant sinks, $split clock leaf nets split, $resized clock drivers resized"
 
 # The database holds no guides, so repair works on placement estimates
 estimate_parasitics -placement
@@ -126,6 +193,7 @@ puts "Routing: $violations violations after the ECO's detailed routing"
 if {$violations > 0} {
   error "the ECO's detailed routing left $violations violations"
 }
+write_stage eco
 
 # ============================================================================
 # Timing after the ECO
@@ -135,5 +203,3 @@ extract_and_read $output_dir/eco.spef
 lassign [report_state "after" $slew_limit] slow_pins setup hold
 report_checks -path_delay min -group_path_count 5 -digits 1 > $output_dir/hold.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $output_dir/setup.rpt
-
-write_stage eco
