@@ -71,10 +71,11 @@ foreach inst [$block getInsts] {
 }
 
 # Slow clock pins whose leaf driver is already the largest buffer: run C's
-# tree left one dsp_clk register 82 um from its BUFx24 leaf driver (76 ps of
-# slew at SS). Each group of sinks away from the driver gets its own buffer,
-# and the group nearest the driver stays on it, so that only the distant
-# sinks take the extra level.
+# tree left one dsp_clk register 82 um from its BUFx24 leaf driver (71 ps of
+# slew at TT). A buffer of its own added a level, and the skew rose to
+# 83.8 ps. Each sink more than half the leaf span from such a driver moves
+# instead to the nearest leaf net of the same level (the tree builder's
+# clknet_leaf_N_ names), so its depth in the tree stays the same.
 set span_um [expr {$::env(CLOCK_LEAF_SPAN_UM) / 2.0}]
 set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
 set outlier_nets {}
@@ -96,50 +97,60 @@ foreach entry $slow_pins {
     lappend other_pins $entry
   }
 }
-set outlier_buffers 0
-foreach net $outlier_nets {
+
+proc net_driver_centre {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver_x [lindex [iterm_centre $iterm] 0]
+      return [iterm_centre $iterm]
     }
   }
-  set far {}
+  return ""
+}
+
+set moved_sinks 0
+foreach net $outlier_nets {
+  lassign [net_driver_centre $net] driver_x driver_y
+  set pattern [regsub {_leaf_[0-9]+_} [$net getName] {_leaf_*_}]
+  set siblings {}
+  foreach other [$block getNets] {
+    if {$other ne $net && [string match $pattern [$other getName]] && [net_driver_centre $other] ne ""} {
+      lappend siblings $other
+    }
+  }
   foreach iterm [clock_leaf_loads $net] {
-    if {abs([lindex [iterm_centre $iterm] 0] - $driver_x) > $span} {
-      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [iterm_centre $iterm] x y
+    set own [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {abs($x - $driver_x) <= $span} {
+      continue
     }
-  }
-  if {[llength $far] == 0} {
-    continue
-  }
-  # The far sinks move to a net of their own, which is then split by location
-  incr outlier_buffers
-  insert_buffer -buffer_cell $::env(CLOCK_LEAF_BUFFER) -load_pins $far \
-    -buffer_name eco_clock_far_$outlier_buffers -net_name eco_clock_far_net_$outlier_buffers
-  set far_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
-  set far_driver ""
-  foreach iterm [$far_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set far_driver [$iterm getInst]
+    set best ""
+    set best_distance $own
+    foreach other $siblings {
+      lassign [net_driver_centre $other] other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} {
+      puts "ECO: no leaf net of [$net getName]'s level lies nearer to [[$iterm getInst] getName]"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+    puts [format "ECO: %s moved from %s (driver %.1f um away) to %s (%.1f um)" \
+      [[$iterm getInst] getName] [$net getName] [expr {double($own) / [$block getDbUnitsPerMicron]}] [$best getName] \
+      [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
-  set sum_x 0
-  set sum_y 0
-  foreach pin $far {
-    lassign [iterm_centre [sta::sta_to_db_pin $pin]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $far_driver setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $far_driver setPlacementStatus PLACED
-  puts "ECO: [llength $far] sinks of [$net getName] more than $span_um um from its driver moved behind [$far_driver getName]"
 }
 
 # The rest: a wide tap_clk or reg_clk leaf net is split at half the tree
 # stage's span, any other leaf gets a larger driver
 lassign [fix_slow_clock_pins $other_pins $span_um \
   $::env(CLOCK_LEAF_BUFFER) eco_clock_leaf {tap_clk reg_clk}] split resized
-puts "ECO: $outlier_buffers buffers for distant sinks, $split clock leaf nets split, $resized clock drivers resized"
+puts "ECO: $moved_sinks distant sinks moved, $split clock leaf nets split, $resized clock drivers resized"
 
 # The database holds no guides, so repair works on placement estimates
 estimate_parasitics -placement
