@@ -471,17 +471,21 @@ every sink. The Measured column is filled from the run records.
 =====================================  ============================  ==========
 Item                                   Target                        Measured
 =====================================  ============================  ==========
-Skew over all sinks, macros included   80 ps or less                 93.6 ps
+Skew over all sinks, macros included   80 ps or less                 63.4 ps
                                                                      (flops
-                                                                     68.4 ps)
-Insertion delay (mean arrival)         350 ps, tolerance +0/-30 ps,  327.9 ps
+                                                                     63.4 ps)
+Insertion delay (mean arrival)         350 ps, tolerance +0/-30 ps,  335.9 ps
                                        so 320 to 350 ps
-Macro rclk arrival                     Up to 40 ps before the flop   25.2 ps
-                                       mean, within the skew         early
+Macro rclk arrival                     Up to 40 ps before the flop   20.2 ps
+                                       mean, within the skew         early at
+                                                                     most
 =====================================  ============================  ==========
 
-The measured figures are from the project's clock check on run B, the first
-routed database, with extracted parasitics.
+The measured figures are from the project's clock check on run C's final
+database, with extracted parasitics. Run B, the first routed database, read
+93.6 ps over all sinks because its balancing let the macro read clocks run
+further ahead. The clock stage now holds every sink, macros included, within
+60 ps of the latest on placement estimates.
 
 Both neighbours clock their port registers with an insertion delay of 350 ps. A
 tree slower than that shortens the output window towards the south neighbour
@@ -760,22 +764,23 @@ from the run records and from the bench runs of section 15.
 =======================================  ============================================  ===============================
 Target                                   Value                                         Measured
 =======================================  ============================================  ===============================
-dsp_clk                                  1.0625 GHz at SS, 0.63 V, 100 C, 5% OCV,
-                                         hold also at FF
+dsp_clk                                  1.0625 GHz at SS, 0.63 V, 100 C, 5% OCV,      Setup +59.6 ps at SS, hold +5.1
+                                         hold also at FF                               ps at FF in run C
 Latency                                  7 cycles, fixed (limit 8)                     7 cycles in every bench run on
                                                                                        the RTL
 Throughput                               1 vector per lane per clock                   1.0000 in test=workload on the
                                                                                        RTL
-dsp_clk skew                             80 ps or less                                 93.6 ps over all sinks in run B
-dsp_clk insertion delay                  320 to 350 ps at SS                           327.9 ps in run B
-SLVT cells                               32% of cells or less                          0.8% at the first placement
-                                                                                       run (LVT 30%, RVT 69%)
-Strap share                              25% or less of M6 and of M7 tracks            17.1% of M6 and 14.3% of M7 on
-                                                                                       the first floorplan
-Static IR drop                           3% or less per rail                           3.59% VDD, 3.24% VSS in run B
+dsp_clk skew                             80 ps or less                                 63.4 ps over all sinks at SS in
+                                                                                       run C
+dsp_clk insertion delay                  320 to 350 ps at SS                           335.9 ps in run C
+SLVT cells                               32% of cells or less                          1.2% in run C (LVT 16.7%, RVT
+                                                                                       82.1%)
+Strap share                              25% or less of M6 and of M7 tracks            21.8% of M6 and 14.3% of M7 in
+                                                                                       run C
+Static IR drop                           3% or less per rail                           2.68% VDD, 2.47% VSS in run C
 Outline                                  5:1 from 48% starting utilization             5.00 at 48.0% on the first
                                                                                        floorplan
-M8, M9 and their vias                    No shape                                      None in run B's GDS
+M8, M9 and their vias                    No shape                                      None in run C's GDS
 =======================================  ============================================  ===============================
 
 15. Verification

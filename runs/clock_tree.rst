@@ -56,3 +56,48 @@ Delay buffers                  0               129
 The balanced tree meets the 80 ps skew and the 320 to 350 ps insertion window
 of the specification on placement parasitics. The routed figures come from the
 project's clock check on the final database and are recorded in the run table.
+
+4. Run C: every sink in the window, long leaves split
+=====================================================
+
+Run B's routed tree met the flop skew (68.4 ps) but not the skew over all
+sinks (93.6 ps), because the balancing step let the macro read clocks run
+100 ps behind the latest group's mean, and one tap_clk leaf net of the write
+registers ran 185 um behind a single BUFx12f (98.8 ps of slew at TT in
+sign-off). Run C changes the clock stage in three ways.
+
+* tap_clk and reg_clk leaf nets whose sinks spread more than 50 um along the
+  core are split into groups, each behind a BUFx4 at its centre (8 nets, 16
+  buffers). dsp_clk keeps the builder's leaves, since an extra level would move
+  its sinks against the balanced rest (a trial that split dsp_clk leaves too
+  raised the latest sink from 397 to 427 ps).
+* Register clock pins over 55 ps at SS on placement estimates get a larger
+  leaf driver, in up to three rounds (69, 15 and 10 pins; 11 drivers resized).
+* Balancing counts every sink. The first round's latest sink is the target,
+  and a clock gate or macro whose earliest sink is more than 60 ps before it
+  gets a delay buffer, unless its latest sink would then pass the target. The
+  macros have no extra allowance, and their read clocks are driven by a BUFx4
+  (a BUFx2 gave 160 ps of slew at the 25 fF pin).
+
+Six rounds inserted 166 delay buffers and took the sinks from 229 to 395 ps
+to 322 to 395 ps on placement estimates. The table below gives the project's
+clock check at SS on the extracted final database, for run B and for run C
+after its ECO stage.
+
+=================================  ============  ============
+Figure (SS, extracted)             Run B         Run C
+=================================  ============  ============
+Flop skew (ps)                     68.4          63.4
+Skew over all sinks (ps)           93.6          63.4
+Macro read clocks (ps)             273.9-357.8   315.7-371.4
+Mean insertion (ps)                327.9         335.9
+tap_clk flop spread (ps)           91.2          110.4
+Worst register clock slew, TT      98.8          44.4
+=================================  ============  ============
+
+At FF the skew over all sinks is 41.4 ps. Run C's routed tree still left one
+dsp_clk register (active_bank[62]) 82 um from its BUFx24 leaf driver, at
+71.2 ps at TT in sign-off. The ECO stage moved it to a nearer leaf net of the
+same level, as the ECO record describes. The tap_clk spread grew with the
+split leaves; tap_clk has no skew target, and sign-off finds its port registers at most
+38.0 ps from their mean arrival at SS, against 100 ps.

@@ -55,4 +55,22 @@ the remaining M5 resource, with no overflow on any layer.
 Result
 ======
 
-Run C's figures from sign-off are given in the run table and in signoff.csv.
+Sign-off's ``ir`` check on run C's final database (after the ECO stage), at
+70.7 mW with the same 32 feed points:
+
+.. code-block:: text
+
+   drop/VDD 2.6829 % (at most 3), 18.8 mV at u_tap_store.g_row[3].u_odd.u_macro (150.718, 49.344)
+   drop/VSS 2.4699 % (at most 3), 17.3 mV at u_tap_store.g_row[4].u_even.u_macro (163.346, 49.344)
+
+=================  ==========  ==========
+Figure             Run B       Run C
+=================  ==========  ==========
+VDD drop           3.59%       2.68%
+VSS drop           3.24%       2.47%
+M6 strap share     17.1%       21.8%
+M7 strap share     14.3%       14.3%
+=================  ==========  ==========
+
+The trials predicted about 2.5% for VDD; the worst point is still at the macro
+band's lower edge, between the two feed rows.

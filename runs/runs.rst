@@ -22,6 +22,11 @@ A       6b4c0ae     Global route, then     +47.8    0      +14.4   0         cra
 B       b200ea0     Global route           +35.7    0      +14.5   0         n/a    10,612     52,766
 B       6952c00     Routed, filled,        +67.5    0      +4.8    0         0      10,612     50,010
                     signed off (OPEN)
+C       7889c5f     Clock tree             +58.8    0      +12.2   n/a       n/a    10,550     51,898
+C       7889c5f     Global route           +19.5    0      +14.3   0         n/a    10,608     52,680
+C       7889c5f     Routed, 0 violations   n/a      n/a    n/a     0         0      10,608     52,680
+C       42b2eb9     ECO, filled, signed    +59.6    0      +5.1    0         0      10,608     49,984
+                    off (PASS)
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Run records:
@@ -31,10 +36,15 @@ Run records:
   um).
 * The clock tree runs C1, A and B are described in the clock tree record.
 * The router crash of run A is described in the route crash record.
-* The first full sign-off of run B is described in the first sign-off record;
-  its figures are in signoff.csv.
+* The first full sign-off of run B is described in the first sign-off record.
+* Run C's power grid is described in the IR drop record, its clock stage in
+  section 4 of the clock tree record, and its ECO stage in the ECO record. Its
+  sign-off figures are in signoff.csv.
 
-Run B's WNS and hold are the sign-off command's, over both modes and the SS,
-TT and FF corners. DRC 0 is the router's count; the kit deck found no marker
+The signed-off rows of runs B and C give the sign-off command's WNS and hold,
+over both modes and the SS, TT and FF corners. Run C's last row is the
+database of 7889c5f up to detailed routing, with the ECO stage of 42b2eb9 and
+the stages after it; the files of the later commit change nothing before the
+ECO stage, so `make` at 42b2eb9 finds those stages up to date. DRC 0 is the router's count; the kit deck found no marker
 outside the rules that stock blocks break. Area is the design area reported by
 the global route stage; the final stage reports 6,786 um2 of standard cells.

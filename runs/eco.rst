@@ -1,0 +1,78 @@
+===================
+ECO stage, run C
+===================
+
+The ECO stage sits between detailed routing and fill. It times the routed
+database on extracted parasitics at SS and FF and repairs it only where a
+register clock pin sees more than 60 ps of slew at SS, or where setup slack is
+below 0 ps or hold slack below 2 ps. Run C's routed database needed it:
+
+.. code-block:: text
+
+   ECO before: 1 register clock pins over 60 ps at SS (worst 72.8 ps at
+   u_bank_control.active_bank[62]_reg/CLK), worst setup 53.3 ps, worst hold 0.4 ps
+
+The register lies 87 um from its BUFx24 leaf driver, which has no larger size.
+
+Three versions
+==============
+
+First version, incremental route. The first version destroyed the wires of the nets that
+the edits touched and routed them again incrementally. On a copy of run B's
+routed database (47 slow pins, 282 new or resized cells, 557 nets to route)
+the router's first iteration ran away:
+
+.. code-block:: text
+
+   Completing 30% with 994618 violations.
+
+The stage now routes the whole edited placement again from new guides, with
+the settings of the global and detailed routing stages (about 30 minutes on 8
+threads).
+
+Second version, own buffer, database written after extraction. The second version put a
+BUFx4 ahead of the sinks more than 25 um from the driver (7 sinks), and wrote
+its database after extracting the parasitics for its report. Extraction drops
+the router's patch wires, and sign-off found 17,445 M2 minimum-area markers,
+12,001 V1 enclosure markers and 13 wires missing from the GDS. The database
+is now written before extraction, and copied unchanged when nothing needs
+repair. With the database written first, routing, DRC and LVS passed, but the
+extra level made those sinks the latest, and the project's clock check read
+83.8 ps of skew over all sinks against 80 ps. Sign-off still read the pin at
+68.6 ps at TT, since the new BUFx4 sat at the centre of sinks 67 um apart.
+
+Third version, move to a sibling leaf. The stage now moves each distant sink of such a
+driver to the nearest leaf net of the same tree level (the tree builder's
+clknet_leaf_N_ nets), so that its depth in the tree stays the same:
+
+.. code-block:: text
+
+   ECO: u_bank_control.active_bank\[62\]_reg moved from clknet_leaf_11_dsp_clk_regs
+   (driver 87.2 um away) to clknet_leaf_7_dsp_clk_regs (11.0 um)
+
+In every version, hold repair on placement estimates also added about 60 hold
+buffers on scan-in pins, where the extracted hold slack was positive. The
+estimates overstate those short paths; the buffers cost no timing.
+
+Results
+=======
+
+The third version routed to 0 violations and left no register clock pin over
+60 ps at SS. Sign-off then passed every check; the table below compares the
+stage's input and the second and third versions.
+
+=========================================  ===========  ===========  ===========
+Figure                                     Input        Second       Third
+=========================================  ===========  ===========  ===========
+Worst register clock slew, TT (sign-off)   71.2 ps      68.6 ps      44.4 ps
+Skew over all sinks, SS (own check)        62.0 ps      83.8 ps      63.4 ps
+Routing, DRC, LVS (sign-off)               fail         pass         pass
+Setup at SS, hold at FF (sign-off)         n/a          +56.8, +3.8  +59.6, +5.1
+=========================================  ===========  ===========  ===========
+
+The input column is run C's database before the stage, as sign-off read it
+through the first pass of the second version (its routing failed there only
+through the extraction order described above). The flow's own
+timing after the stage read -4.8 ps of hold where sign-off read +5.1 ps at FF.
+The two differ in the parasitics of the fast corner, and sign-off's figure is
+the one that counts; the flow's figure is not used to judge the stage.
