@@ -27,7 +27,7 @@ the router's first iteration ran away:
    Completing 30% with 994618 violations.
 
 The stage now routes the whole edited placement again from new guides, with
-the settings of the global and detailed routing stages (about 30 minutes on 8
+the settings of the global and detailed routing stages (17 to 25 minutes on 8
 threads).
 
 Second version, own buffer, database written after extraction. The second version put a
