@@ -45,6 +45,8 @@ The signed-off rows of runs B and C give the sign-off command's WNS and hold,
 over both modes and the SS, TT and FF corners. Run C's last row is the
 database of 7889c5f up to detailed routing, with the ECO stage of 42b2eb9 and
 the stages after it; the files of the later commit change nothing before the
-ECO stage, so `make` at 42b2eb9 finds those stages up to date. DRC 0 is the router's count; the kit deck found no marker
+ECO stage, so `make` at 42b2eb9 finds those stages up to date. `make signoff`
+from a clean checkout of cb68f4c rebuilt run C with the same figures and
+passed every step, the command with SIGNOFF PASS. DRC 0 is the router's count; the kit deck found no marker
 outside the rules that stock blocks break. Area is the design area reported by
 the global route stage; the final stage reports 6,786 um2 of standard cells.

@@ -20,7 +20,11 @@ date). In `make signoff` every step passed except the command, which failed
 only because two rows of `signoff/pending` no longer matched a failure. With
 the rows removed, `signoff run signoff/stallion_eq.toml --record` on the same
 database passed all 28 of its applicable checks in both modes at SS, TT and
-FF, and its figures are in `runs/signoff.csv`. The project's own checks (stack
+FF, and its figures are in `runs/signoff.csv`. `make signoff` was then run from a
+clean checkout of commit cb68f4c in an empty build folder: it rebuilt every
+stage (the same figures at global route and in the clock check), and all six
+steps passed, the command with SIGNOFF PASS (29 checks, its figures within 2%
+of `runs/signoff.csv`). The project's own checks (stack
 comparison and GDS layers, floorplan and scan targets, clock skew and insertion,
 neighbour ports, strap share, Vt share, four-state reset, scan shift through all
 12 chains) passed on the same database, and each fails on its bad inputs. The
