@@ -91,3 +91,12 @@ max = 8
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline, fixed at RTL freeze: 311.904 x 62.370 um core (231 rows of
+# 5,776 sites) from 48% starting utilization at 5:1, with a 1.08 um margin
+# on each side, so the die is 314.064 x 64.530 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 20266.0
+max = 20267.1
