@@ -12,7 +12,7 @@ YOSYS    ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 
 .PHONY: all ci signoff scan-shift scan-bad-inputs stack-compare stack-bad-inputs bench signoff-function check-floorplan \
-        floorplan-bad-inputs signoff-early flow-ci platform synth floorplan scan pdn place scan_stitch detail_place cts grt route eco fill clean-flow
+        floorplan-bad-inputs signoff-early flow-ci platform libs synth floorplan scan pdn place scan_stitch detail_place cts grt route eco fill clean-flow
 
 all: detail_place
 
@@ -21,7 +21,7 @@ all: detail_place
 # ============================================================================
 
 # Key figures of every run are kept in build/figures.log
-FIGURE_LINES := ^(ECO|standard_cell|flops|clock_gates|buffers|vt_|Outline|Pins|Scan swap|Strap share|Feed points|Placement|Macros|Vt share|Utilization|Timing|Clock|Routing|worst slack|tns|Design area)
+FIGURE_LINES := ^(ECO|Port reference|standard_cell|flops|clock_gates|buffers|vt_|Outline|Pins|Scan swap|Strap share|Feed points|Placement|Macros|Vt share|Utilization|Timing|Clock|Routing|worst slack|tns|Design area)
 
 # A stage runs again only when the content of its input files, its command or
 # the values of its settings change, never because of a date. Its stamp holds
@@ -65,6 +65,14 @@ STACK_SOURCES := scripts/setup_stack.py $(addprefix $(KIT_DIR)/, \
 platform:
 	$(call run_stage,platform,$(STACK_SOURCES),$(PLATFORM_SETTINGS),python3 scripts/setup_stack.py --out $(STACK_DIR))
 
+# Sequential Liberty of every corner without the clock-gate arc conditions
+SEQ_KIT_LIBS  := $(foreach corner,SS FF TT,$(foreach vt,$(VT_TAGS),$(LIB_DIR)/$(call seq_lib,$(vt),$(corner))))
+SEQ_COMMAND    = ( mkdir -p $(SEQ_LIB_DIR) && $(foreach lib,$(SEQ_KIT_LIBS), \
+                   python3 scripts/icg_liberty.py $(lib) $(SEQ_LIB_DIR)/$(notdir $(lib)) &&) true )
+
+libs: platform
+	$(call run_stage,libs,scripts/icg_liberty.py $(SEQ_KIT_LIBS),SEQ_LIB_DIR,$(SEQ_COMMAND))
+
 # ============================================================================
 # Physical design flow
 # ============================================================================
@@ -87,7 +95,7 @@ ROUTE_DB        := $(BUILD_DIR)/route/$(DESIGN).odb
 ECO_DB          := $(BUILD_DIR)/eco/$(DESIGN).odb
 FILL_DB         := $(BUILD_DIR)/fill/$(DESIGN).odb
 
-synth: platform
+synth: platform libs
 	$(call run_stage,synth,flow/synth.tcl $(RTL_FILES) $(SLOW_LIBS) $(MACRO_LIB),$(SYNTH_SETTINGS),$(YOSYS) -c flow/synth.tcl)
 
 floorplan: synth
@@ -179,6 +187,7 @@ signoff-early: scan_stitch
 # ============================================================================
 
 -include mk/final.mk
+-include mk/views.mk
 include mk/checks.mk
 
 # ============================================================================
@@ -194,7 +203,7 @@ scan-bad-inputs: final
 # Every step runs; the verdict of the command and of each own check is kept
 signoff:
 	scripts/ci_steps.sh \
-	  build "$(MAKE) fill final gds views" \
+	  build "$(MAKE) fill final timing gds views" \
 	  command "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full" \
 	  stack "$(MAKE) stack-compare stack-bad-inputs" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs" \

@@ -44,8 +44,10 @@ proc load_stage {stage} {
   read_constraints
 }
 
-# A constraint whose object matches nothing stops the stage
+# A constraint whose object matches nothing stops the stage. The port
+# references of the last reading are the ones that count.
 proc read_constraints {} {
+  array unset ::clock_arrival::chosen
   sta::redirect_string_begin
   set failed [catch {read_sdc $::env(FUNC_SDC)} message]
   set sdc_messages [sta::redirect_string_end]
@@ -61,6 +63,23 @@ proc read_constraints {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Port budgets count from the register that sat nearest the mean clock
+# arrival when the constraints were read. This gives how far it sits from
+# the mean on the parasitics now in use.
+proc report_port_references {label} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    set means [lindex [::clock_arrival::measure $clock] 2]
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set offsets {}
+    dict for {corner mean} $means {
+      lappend offsets [format "%s %+.1f ps" $corner [expr {([dict get $arrivals $corner] - $mean) * 1e12}]]
+    }
+    puts "Port reference of $clock $label: [sta::get_full_name $pin], [join $offsets {, }] from the mean"
+  }
 }
 
 proc write_stage {stage} {

@@ -195,6 +195,16 @@ estimate_parasitics -placement
 # report_clock_skew -clocks is broken in this build, so every clock is reported
 report_clock_skew > $output_dir/clock_before_repair.rpt
 
+# Balancing moved the arrivals, so the port references are picked again on
+# the estimated wires of the finished tree
+report_port_references "as read on the unbalanced tree"
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+estimate_parasitics -placement
+report_port_references "read on the balanced tree"
+
 # ============================================================================
 # Timing repair
 # ============================================================================

@@ -14,8 +14,8 @@ source flow/common.tcl
 source flow/clock_leaves.tcl
 
 set ::clock_tree_built 1
-load_stage route
-set_propagated_clock [all_clocks]
+read_db $build_dir/route/$design.odb
+source $::env(LAYER_RC_TCL)
 
 set block [ord::get_db_block]
 set output_dir $build_dir/eco
@@ -30,9 +30,16 @@ set slew_limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
 # The rules hold one RC model, which serves both corners
 define_process_corner -ext_model_index 0 X
 
+# The constraints pick their port reference from the clock arrivals, so they
+# are read on the extracted parasitics, which are read again after them for
+# the port loads
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  read_constraints
+  set_propagated_clock [all_clocks]
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
@@ -152,8 +159,7 @@ lassign [fix_slow_clock_pins $other_pins $span_um \
   $::env(CLOCK_LEAF_BUFFER) eco_clock_leaf {tap_clk reg_clk}] split resized
 puts "ECO: $moved_sinks distant sinks moved, $split clock leaf nets split, $resized clock drivers resized"
 
-# The database holds no guides, so repair works on placement estimates
-estimate_parasitics -placement
+# Repair works on the extracted parasitics of the routed nets
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 
@@ -174,7 +180,17 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO: [llength $changed] cells new or resized"
+
+set added {}
+foreach inst $changed {
+  if {![dict exists $before [$inst getName]]} {
+    set master [[$inst getMaster] getName]
+    dict incr added [regsub {_ASAP7_75t_.*$} $master {}]
+  }
+}
+set added_count [tcl::mathop::+ 0 {*}[dict values $added]]
+puts "ECO: $added_count cells added ([join [lmap {master count} $added {format "%d %s" $count $master}] {, }]),\
+ [expr {[llength $changed] - $added_count}] resized"
 
 # ============================================================================
 # Routing again

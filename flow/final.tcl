@@ -133,20 +133,3 @@ write_spef [lindex $spef_files 0]
 foreach spef [lrange $spef_files 1 end] {
   file copy -force [lindex $spef_files 0] $spef
 }
-
-# ============================================================================
-# Timing on extracted parasitics
-# ============================================================================
-
-read_spef -corner slow $output_dir/${design}_slow.spef
-read_spef -corner fast $output_dir/${design}_fast.spef
-
-set worst_setup [sta::format_time [sta::worst_slack_cmd max] 1]
-set total_setup [sta::format_time [sta::total_negative_slack_cmd max] 1]
-set worst_hold [sta::format_time [sta::worst_slack_cmd min] 1]
-set total_hold [sta::format_time [sta::total_negative_slack_cmd min] 1]
-puts "Timing: worst setup slack $worst_setup ps, total negative slack $total_setup ps, extracted"
-puts "Timing: worst hold slack $worst_hold ps, total negative slack $total_hold ps, extracted"
-report_checks -path_delay max -group_path_count 10 -digits 1 > $output_dir/setup.rpt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $output_dir/hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $output_dir/electrical.rpt

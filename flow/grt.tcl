@@ -31,6 +31,16 @@ global_route -congestion_iterations 100 \
 # ============================================================================
 
 estimate_parasitics -global_routing
+report_port_references "as read on the clock stage's database"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The port references move with the routed clock wires, so the constraints
+# are read again on these parasitics
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_port_references "read on global-route parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -30,15 +30,19 @@ export CELL_LEFS            := $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                                $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEF            := $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
-# Liberty by corner, LVT first: it supplies the flops and clock buffers
+# Liberty by corner, LVT first: it supplies the flops and clock buffers. The
+# sequential cells come from run-time copies whose clock-gate arcs carry no
+# condition, as sign-off times them.
 LIB_DIR                     := $(KIT_DIR)/lib/NLDM
+SEQ_LIB_DIR                 := $(BUILD_DIR)/libs
 VT_TAGS                     := LVT RVT SLVT
+seq_lib                     = asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 cell_libs                   = $(foreach vt,$(VT_TAGS), \
                                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
                                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-                               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+                               $(SEQ_LIB_DIR)/$(call seq_lib,$(vt),$(1)))
 export SLOW_LIBS            := $(call cell_libs,SS)
 export FAST_LIBS            := $(call cell_libs,FF)
 export FLOP_LIB             := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib

@@ -3,13 +3,15 @@
 # Final stage, GDS stream and hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: final gds views handoff gds-bad-inputs
+.PHONY: final timing gds views handoff gds-bad-inputs
 
 # ============================================================================
 # Settings
 # ============================================================================
 
-export RCX_RULES            := $(STACK_DIR)/rcx_patterns.rules
+# Extraction uses the kit's rules, as sign-off does. The stack's copy for
+# seven levels gave about 1% more wire capacitance on the same layout.
+export RCX_RULES            := $(KIT_DIR)/rcx_patterns.rules
 export VIEW_CORNERS         := slow fast typical
 export TYPICAL_LIBS         := $(call cell_libs,TT)
 
@@ -19,7 +21,11 @@ CELL_GDS                    := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                                $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_EMPTY_CELLS             := fakeregfile_64x64
 
+export TIMING_MODES         := func shift
+export TIMING_THREADS       := 2
+
 FINAL_SETTINGS              := $(OPENROAD_SETTINGS) RCX_RULES VIEW_CORNERS
+TIMING_SETTINGS             := $(OPENROAD_SETTINGS) VIEW_CORNERS TYPICAL_LIBS TIMING_MODES TIMING_THREADS
 GDS_SETTINGS                := DESIGN GDS_LYT TECH_LEF CELL_LEFS MACRO_LEF CELL_GDS GDS_EMPTY_CELLS
 VIEWS_SETTINGS              := $(OPENROAD_SETTINGS) VIEW_CORNERS TYPICAL_LIBS
 
@@ -36,6 +42,17 @@ FINAL_GDS                   := $(FINAL_DIR)/$(DESIGN).gds
 
 final: fill
 	$(call run_stage,final,flow/final.tcl $(OPENROAD_COMMON) $(FILL_DB) $(RCX_RULES),$(FINAL_SETTINGS),$(OPENROAD) flow/final.tcl)
+
+# ============================================================================
+# Extracted timing of each mode and corner
+# ============================================================================
+
+export FINAL_DIR
+export TIMING_DIR           := $(BUILD_DIR)/timing/sessions
+
+timing: final
+	$(call run_stage,timing,flow/timing.sh flow/sta.tcl $(OPENROAD_COMMON) $(TYPICAL_LIBS) constraints/shift.sdc \
+	  $(FINAL_DB) $(FINAL_SPEF),$(TIMING_SETTINGS),flow/timing.sh)
 
 # ============================================================================
 # GDS
