@@ -110,13 +110,40 @@ valid with the same parity, lane 0 is served, lane 1's vector is dropped and one
 parity error is counted for lane 1. A served lane always reads the group of its
 own index parity, so the crossbar select of a lane is its index[0] at E2.
 
-Data-path registers have no reset and are clock gated by the valid of their
-stage. Valids and other control registers reset synchronously. The output
-registers load only when the E5 valid is set and the synchronized dsp reset is
-not asserted, so out_data and out_index hold their last values while a lane's
-out_valid is low, and also through a reset. Each row's saturation flag is
-cleared with the valid and is never high without it. out_valid and out_index of
-lane 0 come from row 3 and those of lane 1 from row 4.
+Data-path registers have no reset and are clock gated. Valids and other
+control registers reset synchronously. A gated register loads only at an edge
+at which the valid that goes with its new contents is set, and holds at every
+other edge, so an idle stage holds the last vector that entered it. The table
+below gives the load enable of each group of gated registers.
+
+=========================  ===========================================================
+Registers                  Load enable
+=========================  ===========================================================
+E0 index and samples       in_valid of the lane
+E1 read address            Request of the group, from a valid lane whose index has the
+                           group's parity
+E1 index and samples       E0 valid of the lane, before steering
+E2 to E5 of a row          Valid of the lane in the stage before, which for E2 is the
+                           E1 valid after steering
+E6 (output registers)      E5 valid, with the synchronized dsp reset not asserted
+=========================  ===========================================================
+
+The synchronized dsp reset clears the valids and none of the data registers.
+At the clearing edge a stage still loads when the valid ahead of it is set, and
+from then on it holds. The output registers do not load at that edge, so
+out_data and out_index hold their last values while a lane's out_valid is low,
+and also through a reset. Each row's saturation flag is cleared with the valid
+and is never high without it. out_valid and out_index of lane 0 come from row 3
+and those of lane 1 from row 4.
+
+While scan_en or test_mode is high every clock gate is open, and every gated
+register, the output registers included, loads at every edge. A macro group
+reads only when its E1 read enable is set and scan_en is low, and its read data
+holds at other edges. When test_mode rises over an idle pipeline, the held
+contents therefore move one stage a cycle. From the first edge with the gates
+open, a lane's out_data and out_index show in turn the vectors held in E5, E4
+and E3, and then the samples held in E2, E1 and E0, each multiplied by the
+matrix rows that the macros of its index's group read last.
 
 4. Tap store
 ============
@@ -504,8 +531,10 @@ pins along the macro band. reg_clk enters at the east end and drives the
 register file. These two trees have no insertion target. Their ports are judged
 from the mean arrival at the port registers.
 
-Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``eq_clock_gate``. Their
-enable is the stage valid and their SE input is scan_en or test_mode.
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``eq_clock_gate``. On
+dsp_clk their enable is the load enable of section 3, and in the tap write
+pipeline it is the valid of the write that the stage takes. Their SE input is
+scan_en or test_mode.
 
 10. Power grid
 ==============
@@ -796,9 +825,11 @@ Run                                Content
 =================================  ==============================================================
 test=workload                      Full rate on both lanes with all 64 matrices, counts read
                                    during traffic. Prints ``FIGURE vectors_per_lane_clock`` and
-                                   gives the activity for power.
+                                   gives the activity for power. Ends with the held-stage
+                                   check, after the measured window.
 test=golden                        Golden vectors and matrices from the reference model, one
-                                   record a cycle, with the model's counts
+                                   record a cycle, with the model's counts, then the held-stage
+                                   check on random vectors
 test=swap (seeds 1 and 2)          Swaps during traffic on the subcarrier in flight, the last row
                                    and the swap at one edge, a write in the first cycle after a
                                    swap completes, back-to-back swaps, the swap count across 127
@@ -810,8 +841,9 @@ test=registers                     Register map, unmapped and misaligned address
                                    once by a read, clears racing events under traffic
 test=reset_alone                   Each reset alone at its minimum length in mid-traffic, a tap
                                    reset with bank 1 active, counts read during and right after
-                                   dsp_rst_n, vectors around the release of dsp_rst_n, a register
-                                   access in the first cycle after reg_rst_n
+                                   dsp_rst_n, vectors around the release of dsp_rst_n, the
+                                   held-stage check, a register access in the first cycle after
+                                   reg_rst_n
 test=reset_swap                    tap_rst_n in each cycle of a swap, each outcome settled from
                                    ACTIVE_BANK
 test=reset_pairs                   Every pair of resets and all three at their minimum overlap,
@@ -829,6 +861,48 @@ reset is asserted, from the first such edge on (the pin itself in test mode).
 With the ready mask removed from the RTL, the ten earlier runs all passed and
 the new check fails reset_alone, reset_swap, reset_pairs and scan. All ten runs
 pass on the frozen RTL.
+
+The bench also follows, for each lane, what every gated stage holds under the
+load enables of section 3, and whenever a lane's out_valid is low it compares
+out_data and out_index with the contents of E6. In the held-stage check,
+dsp_rst_n at its minimum length stops full-rate traffic on both lanes with a
+vector in every stage, and test_mode is then held high for eight dsp_clk cycles
+over the idle pipeline. The outputs must show the vectors held in E5, E4 and E3
+and then the samples held in E2, E1 and E0, and the check fails when fewer than
+six of them are compared on a lane. The same comparison applies in every other
+cycle with out_valid low, test mode in test=scan included.
+
+The bench of commit 4603d7f let one sign-off mutant survive, the E4 gate enable
+of row 1, lane 1 held at 1, because the vector that such a stage loads while
+idle never reaches an output in normal operation. With the held-stage check,
+the gate enable of E0, of the E1 lane copies, or of E2, E3, E4 or E5 tied high
+in every row made test=workload, test=golden and test=reset_alone fail on the
+RTL, while test=scan passed. A sign-off run of the design, bench, coverage and
+mutant checks on this bench caught 30 of 30 mutants and 20 of 20 in control
+logic, the E4 gate enable among them (in test=golden).
+
+The sign-off configuration also plants each serious case of the design review
+that one RTL change can bring back, as a patch in ``tests/cases/faults``, and
+requires the run or check that the review names to turn from pass to fail. The
+crossings faults are synthesized and their netlist is linked as the database,
+because that check needs no layout. The table below gives the faults. A
+sign-off run of the faults check caught all eight.
+
+==========================  ===========================================  ========  ===================
+Patch                       Fault                                        Case      Caught by
+==========================  ===========================================  ========  ===================
+held_swap_index_reset       Held swap index cleared by tap_rst_n         L2        test=reset_swap
+counters_dsp_reset          Event counters cleared by dsp_rst_n alone    R5        test=reset_alone
+counters_dsp_tap_reset      Event counters cleared by dsp_rst_n and      L3        test=reset_pairs
+                            tap_rst_n together
+active_bank_tap_reset       active_bank cleared by tap_rst_n alone       R4        test=reset_alone
+active_bank_dsp_reset       active_bank cleared by dsp_rst_n alone       R4        test=reset_alone
+count_sync_one_stage        Gray counts into reg_clk through one flop    R2, R5    Crossings check
+bank_sync_one_stage         Active-bank bits into tap_clk through one    R2, R4    Crossings check
+                            flop
+scan_macro_enables          Macro enables not held low while scan_en     R7        test=scan
+                            is high
+==========================  ===========================================  ========  ===================
 
 16. RTL freeze
 ==============

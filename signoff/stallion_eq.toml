@@ -130,3 +130,54 @@ reason = "swap handshake levels, active-bank bits and Gray-coded counts, each bi
 scheme = "qualified"
 from   = ["u_tap_update.swap_index*"]
 reason = "the swap index is held from before the request rises until the acknowledge returns, and is used only when the synchronized request rises"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Each patch brings back one serious case of the design review, and the run
+# or check that the review table names must turn from pass to fail
+
+[[fault]]
+name  = "held_swap_index_reset"
+patch = "tests/cases/faults/held_swap_index_reset.patch"
+fails = "bench:run/test=reset_swap"
+
+[[fault]]
+name  = "counters_dsp_reset"
+patch = "tests/cases/faults/counters_dsp_reset.patch"
+fails = "bench:run/test=reset_alone"
+
+[[fault]]
+name  = "counters_dsp_tap_reset"
+patch = "tests/cases/faults/counters_dsp_tap_reset.patch"
+fails = "bench:run/test=reset_pairs"
+
+[[fault]]
+name  = "active_bank_tap_reset"
+patch = "tests/cases/faults/active_bank_tap_reset.patch"
+fails = "bench:run/test=reset_alone"
+
+[[fault]]
+name  = "active_bank_dsp_reset"
+patch = "tests/cases/faults/active_bank_dsp_reset.patch"
+fails = "bench:run/test=reset_alone"
+
+[[fault]]
+name  = "scan_macro_enables"
+patch = "tests/cases/faults/scan_macro_enables.patch"
+fails = "bench:run/test=scan"
+
+# The crossings check needs the netlist alone, so these build only synthesis
+# and a linked database in place of the final one
+[[fault]]
+name  = "count_sync_one_stage"
+patch = "tests/cases/faults/count_sync_one_stage.patch"
+build = "sh tests/cases/faults/build_netlist.sh"
+fails = "crossings:synchroniser/u_tap_update.swap_request*"
+
+[[fault]]
+name  = "bank_sync_one_stage"
+patch = "tests/cases/faults/bank_sync_one_stage.patch"
+build = "sh tests/cases/faults/build_netlist.sh"
+fails = "crossings:synchroniser/u_tap_update.swap_request*"

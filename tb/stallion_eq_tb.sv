@@ -279,6 +279,9 @@ module stallion_eq_tb;
   // Test controls change between tap_clk edges
   always @(negedge tap_clk) begin
     #(0.37 * tap_period);
+    if (test_mode != test_mode_target || scan_en != scan_en_target) begin
+      test_change_time = $realtime;
+    end
     test_mode = test_mode_target;
     scan_en = scan_en_target;
   end
@@ -335,12 +338,10 @@ module stallion_eq_tb;
   endfunction
 
   // y_k = sat8((sum_j c_kj * x_j + 8) >>> 4)
-  function automatic void equalize(input int index, input int bank, input logic [47:0] samples,
-                                   output logic [63:0] result, output bit saturated,
-                                   output bit known);
+  function automatic void apply_rows(input logic [ROWS-1:0][63:0] rows, input logic [47:0] samples,
+                                     output logic [63:0] result, output bit saturated);
     result = '0;
     saturated = 1'b0;
-    known = 1'b1;
     for (int row = 0; row < ROWS; row++) begin
       int total;
       int shifted;
@@ -348,7 +349,7 @@ module stallion_eq_tb;
       for (int column = 0; column < 8; column++) begin
         logic signed [7:0] coefficient;
         logic signed [5:0] sample;
-        coefficient = matrix_word[bank][index][row][8*column +: 8];
+        coefficient = rows[row][8*column +: 8];
         sample = samples[6*column +: 6];
         total = total + int'(coefficient) * int'(sample);
       end
@@ -361,8 +362,19 @@ module stallion_eq_tb;
         saturated = 1'b1;
       end
       result[8*row +: 8] = shifted[7:0];
+    end
+  endfunction
+
+  function automatic void equalize(input int index, input int bank, input logic [47:0] samples,
+                                   output logic [63:0] result, output bit saturated,
+                                   output bit known);
+    logic [ROWS-1:0][63:0] rows;
+    known = 1'b1;
+    for (int row = 0; row < ROWS; row++) begin
+      rows[row] = matrix_word[bank][index][row];
       known = known & matrix_known[bank][index][row];
     end
+    apply_rows(rows, samples, result, saturated);
   endfunction
 
   // dsp_rst_n and tap_rst_n seen together on dsp_clk
@@ -483,6 +495,7 @@ module stallion_eq_tb;
     logic [1:0][1:0][63:0]  candidate;
     logic [1:0][1:0]        candidate_saturated;
     logic [1:0][31:0]       epoch;
+    logic [1:0]             bank;
     logic                   golden;
     logic [1:0]             golden_valid;
     logic [1:0]             golden_saturated;
@@ -535,6 +548,34 @@ module stallion_eq_tb;
   // Reset overlap seen on dsp_clk
   int dsp_tap_low_run = 0;
   int all_low_run     = 0;
+
+  // Gated row stages of each lane. A stage's content is the result that the
+  // vector it holds gives once moved on to the output registers.
+  typedef struct packed {
+    logic        known;
+    logic [63:0] data;
+    logic [5:0]  index;
+  } stage_content_t;
+
+  typedef struct packed {
+    logic        known;
+    logic [5:0]  index;
+    logic [47:0] samples;
+  } stage_samples_t;
+
+  typedef struct packed {
+    logic                  known;
+    logic [ROWS-1:0][63:0] rows;
+  } read_rows_t;
+
+  bit             port_valid    [LANES];
+  bit             stage_valid   [LANES][6];
+  stage_samples_t stage_samples [LANES][3];
+  stage_content_t stage_content [LANES][7];
+  read_rows_t     read_rows     [2];
+  bit             stage_open_edge     = 1'b0;
+  int             held_compares       = 0;
+  real            test_change_time    = -1.0;
 
   function automatic bit dsp_low(longint edge_number);
     if (edge_number < 1) begin
@@ -694,6 +735,7 @@ module stallion_eq_tb;
           entry.candidate[lane][0] = result;
           entry.candidate_saturated[lane][0] = saturated;
           entry.known[lane] = known_old;
+          entry.bank[lane] = active_bank[index];
         end
       end
     end
@@ -727,6 +769,155 @@ module stallion_eq_tb;
       first_unanswered = dsp_edge;
     end
     captures[int'(dsp_edge % RING)] = entry;
+  endfunction
+
+  // ==========================================================================
+  // Gated stages
+  // ==========================================================================
+
+  function automatic stage_content_t vector_content(longint capture_edge, int lane);
+    capture_t       entry;
+    stage_content_t content;
+    content = '0;
+    if (capture_edge < 1) begin
+      return content;
+    end
+    entry = captures[int'(capture_edge % RING)];
+    if (entry.edge_number == capture_edge && entry.served[lane] && entry.known[lane] &&
+        !entry.two_candidates[lane]) begin
+      content.known = 1'b1;
+      content.data = entry.candidate[lane][0];
+      content.index = entry.index[lane];
+    end
+    return content;
+  endfunction
+
+  function automatic void forget_stages();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        stage_samples[lane][stage] = '0;
+      end
+      for (int stage = 0; stage < 7; stage++) begin
+        stage_content[lane][stage] = '0;
+      end
+    end
+    read_rows[0] = '0;
+    read_rows[1] = '0;
+  endfunction
+
+  // Rows of a served vector as its group's macros read them
+  function automatic read_rows_t vector_rows(longint capture_edge, int lane);
+    capture_t   entry;
+    read_rows_t word;
+    word = '0;
+    if (capture_edge < 1) begin
+      return word;
+    end
+    entry = captures[int'(capture_edge % RING)];
+    if (entry.edge_number == capture_edge && entry.served[lane] && !entry.two_candidates[lane]) begin
+      word.known = 1'b1;
+      for (int row = 0; row < ROWS; row++) begin
+        word.rows[row] = matrix_word[entry.bank[lane]][entry.index[lane]][row];
+        word.known = word.known & matrix_known[entry.bank[lane]][entry.index[lane]][row];
+      end
+    end
+    return word;
+  endfunction
+
+  // E3 loaded without a valid takes the samples held in E2 and the rows that
+  // the macros of their group last read
+  function automatic stage_content_t unpaired_content(int lane);
+    stage_samples_t sample;
+    read_rows_t     word;
+    stage_content_t content;
+    bit             saturated;
+    content = '0;
+    sample = stage_samples[lane][2];
+    word = read_rows[sample.index[0]];
+    if (sample.known && word.known) begin
+      content.known = 1'b1;
+      content.index = sample.index;
+      apply_rows(word.rows, sample.samples, content.data, saturated);
+    end
+    return content;
+  endfunction
+
+  // A gated register loads only when the valid of the stage before it is set,
+  // or at every edge while scan_en or test_mode holds the gates open. The
+  // synchronized reset clears the valids two edges after the pin is sampled
+  // low, or at once in test mode.
+  function automatic void advance_stages();
+    capture_t entry;
+    bit       open;
+    bit       clearing;
+    entry = captures[int'(dsp_edge % RING)];
+    open = scan_en || test_mode;
+    clearing = test_mode ? dsp_low(dsp_edge) : dsp_low(dsp_edge - 2);
+    stage_open_edge = open;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (open || (stage_valid[lane][5] && !clearing)) begin
+        stage_content[lane][6] = stage_content[lane][5];
+      end
+      for (int stage = 5; stage >= 4; stage--) begin
+        if (open || stage_valid[lane][stage - 1]) begin
+          stage_content[lane][stage] = stage_content[lane][stage - 1];
+        end
+      end
+      if (stage_valid[lane][2]) begin
+        stage_content[lane][3] = vector_content(dsp_edge - 3, lane);
+      end else if (open) begin
+        stage_content[lane][3] = unpaired_content(lane);
+      end
+
+      // E2, E1 lane copies, E0 port registers
+      if (open || stage_valid[lane][1]) begin
+        stage_samples[lane][2] = stage_samples[lane][1];
+      end
+      if (open || port_valid[lane]) begin
+        stage_samples[lane][1] = stage_samples[lane][0];
+      end
+      if (open || entry.valid[lane]) begin
+        stage_samples[lane][0].known = 1'b1;
+        stage_samples[lane][0].index = entry.index[lane];
+        stage_samples[lane][0].samples = entry.data[lane];
+      end
+    end
+
+    // Macro reads for the vectors at E1
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (stage_valid[lane][1] && !scan_en) begin
+        read_rows[captures[int'((dsp_edge - 2) % RING)].index[lane][0]] = vector_rows(dsp_edge - 2, lane);
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int stage = 5; stage >= 1; stage--) begin
+        stage_valid[lane][stage] = !clearing && stage_valid[lane][stage - 1];
+      end
+      stage_valid[lane][0] = !clearing && entry.served[lane];
+      port_valid[lane] = !clearing && entry.valid[lane];
+    end
+    if (checks_off) begin
+      forget_stages();
+    end
+  endfunction
+
+  // Outputs with out_valid low show the content of E6
+  function automatic void check_held(int lane, logic [63:0] data, logic [5:0] index);
+    stage_content_t expected;
+    expected = stage_content[lane][6];
+    if (!expected.known) begin
+      return;
+    end
+    if (stage_open_edge) begin
+      held_compares++;
+    end
+    if (data != expected.data || index != expected.index) begin
+      fail($sformatf("lane %0d with out_valid low shows out_data %016h, out_index %0d, expected %016h, %0d from the vector held in the gated stages",
+                     lane, data, index, expected.data, expected.index));
+      stage_content[lane][6] = '0;
+    end
   endfunction
 
   function automatic void find_latency(longint edge_number);
@@ -852,7 +1043,11 @@ module stallion_eq_tb;
       hold_known[lane] = 1'b1;
       hold_data[lane] = data;
       hold_index[lane] = index;
-    end else if (hold_known[lane]) begin
+    end else begin
+      check_held(lane, data, index);
+    end
+
+    if (!valid && hold_known[lane]) begin
       // Open clock gates in test mode reload the output registers
       if (test_seen) begin
         hold_data[lane] = data;
@@ -869,6 +1064,11 @@ module stallion_eq_tb;
     bit test_seen;
     test_seen = dsp_gate_test_seen;
     dsp_gate_test_seen = 1'b0;
+
+    // A test control that moved at the clock edge leaves the gates in doubt
+    if (test_change_time == dsp_edge_time) begin
+      forget_stages();
+    end
 
     // Judge nothing before the reset has reached the pipeline
     if (dsp_edge < 3 || checks_off) begin
@@ -927,6 +1127,7 @@ module stallion_eq_tb;
     end
 
     capture_vector();
+    advance_stages();
   end
 
   always @(negedge dsp_clk) begin
@@ -1656,6 +1857,36 @@ module stallion_eq_tb;
       wait_dsp(4);
     endtask
 
+    // dsp_rst_n stops full-rate traffic with vectors in every stage, and
+    // test mode then moves the idle stages' contents out to the pins
+    static task cut_and_flush();
+      int compares;
+      traffic_valid_percent = 100;
+      traffic_parity_percent = 0;
+      traffic_on = 1'b1;
+      wait_dsp(20);
+      fork
+        pulse_dsp_reset(DSP_RESET_CYCLES);
+        begin
+          wait_dsp(4);
+          @(negedge dsp_clk);
+          traffic_on = 1'b0;
+        end
+      join
+      wait_dsp(6);
+
+      compares = held_compares;
+      set_test_controls(1'b1, 1'b0);
+      wait_dsp(8);
+      set_test_controls(1'b0, 1'b0);
+      wait_dsp(4);
+      $display("BENCH %0d held vectors compared in test mode", held_compares - compares);
+      if (held_compares - compares < 6 * LANES) begin
+        fail($sformatf("bench error: %0d held vectors compared in test mode, expected %0d",
+                       held_compares - compares, 6 * LANES));
+      end
+    endtask
+
     // Settles swaps cut short by tap_rst_n from the ACTIVE_BANK registers
     static task resolve_swaps();
       logic [31:0] half [2];
@@ -1746,6 +1977,11 @@ module stallion_eq_tb;
 
       wait_reg(6);
       check_all_counts();
+
+      // Idle stages, after the measured window
+      cut_and_flush();
+      wait_reg(6);
+      check_all_counts();
     endtask
 
     static task test_golden();
@@ -1807,6 +2043,12 @@ module stallion_eq_tb;
       if (value != golden_vectors[0][31:0]) begin
         fail($sformatf("SAT_COUNT1 %0d, golden %0d", value, golden_vectors[0][31:0]));
       end
+
+      // Idle stages, with random vectors on the golden matrices
+      set_traffic(0, SUBCARRIERS - 1);
+      cut_and_flush();
+      wait_reg(6);
+      check_all_counts();
     endtask
 
     static task swap_count_probe();
@@ -2114,6 +2356,7 @@ module stallion_eq_tb;
       dsp_reset_with_script(6'b111001);
       dsp_reset_with_script(6'b011110);
       dsp_reset_with_script(6'b101000);
+      cut_and_flush();
 
       // tap_rst_n alone with bank 1 active, writes held across it
       traffic_on = 1'b1;
@@ -2438,6 +2681,13 @@ module stallion_eq_tb;
     for (int position = 0; position < RING; position++) begin
       captures[position] = '0;
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      port_valid[lane] = 1'b0;
+      for (int stage = 0; stage < 6; stage++) begin
+        stage_valid[lane][stage] = 1'b0;
+      end
+    end
+    forget_stages();
     driven = '0;
 
     if ($value$plusargs("test=%s", test_name)) begin
