@@ -17,7 +17,8 @@ A finding is serious when the failing case breaks a function or a target, and
 minor when it breaks a test or a margin that a small change restores. A finding
 is open until the run that shows its figure has passed. Bench runs are named as
 in the Stallion-EQ Specification, section 15, and every one of them passed on
-the RTL at commit ffd701a. The table below gives the findings.
+the RTL at commit ffd701a. Flow runs are named as in the run table. The table
+below gives the findings.
 
 ===  ========  ========================================  ========================================  ==============================  ====================
 #    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
@@ -63,38 +64,65 @@ R6   minor     The dsp_rst_n synchronizer can release    Vectors in the first tw
                simulation always serves it.                                                        first tap transfer after each
                                                                                                    tap reset in test=reset_alone
                                                                                                    and test=reset_swap
-R7   minor     In scan shift the flops driving the       Macro read and write enables are held     test=scan (a shift with writes  Open. test=scan
-               macro write inputs shift pattern data     low while scan_en is high. Synchronizer   offered leaves both banks       passed. The chain
-               and write all 16 macros in every cycle.   stages are stitched next to each other    unchanged), scan shift          simulation waits for
-               Stitching by location could end a chain   and no chain ends on a first stage. The   simulation through every        scan stitching.
-               on the first stage of a synchronizer.     matrices are reloaded after scan test.    chain, sign-off crossings in
-                                                                                                   shift mode, scan check in CI
-R8   serious   A 10 to 12 um channel between a slice's   An 18 um channel holds 14 um of rows.     Floorplan check in CI (keep-    Open, for the CI
-               macros, and the gaps between pairs, left  The gaps carry a placement blockage.      outs, macro orientation),       floorplan check and
-               no tapped rows after 2 um halos. The      Input staging and the clock root sit      placed utilization and          the legalization
-               crossbar, the coefficient registers,      below the macro band. Utilization is      legalization displacement from  figures. The first
-               input staging and the macro hold buffers  judged on the row area as well            the placement flow run          placement run uses
-               had no sites, and the remaining rows ran  (Specification, sections 8 and 11.2).                                     47% of the row area.
-               at 56 to 75%.
-R9   serious   2,272 macro inputs each need 50 ps of     wmask_in is tied high, which leaves       Hold buffer count and FF hold   Open for the hold
-               hold at FF. A flop at zero skew gives     1,248 inputs. Macro clock pins may        slack after the clock tree,     count, shown by the
-               about 29 ps, so each input needed 3 to 6  arrive up to 40 ps early within the 80    sign-off slack at FF            post-tree repair run
-               buffers, 6,800 to 13,600 cells that were  ps skew. About 3,700 hold buffers are in
-               neither budgeted nor given rows.          the estimate, with rows at the channel
-                                                         mouths.
-R10  serious   A 72 um tall block holds one or two rows  Feed points lie in two rows, 16 um and    Sign-off IR check with those    Open, shown by the
-               of 40 um feed points depending on the     56 um above the south core edge, on a 40  sources, strap share script     sign-off IR check on
-               grid offset. With one row the IR drop is  um pitch per net. Each lands on an M7                                     the routed database
-               2.6 to 3.8% against 3%, and feed points   strap of its own net, whose 10 um pitch
-               can miss a strap of their net.            divides 40 um, and the points are the
-                                                         sign-off power sources (Specification,
-                                                         section 10).
-R11  serious   The kit's macro Liberty holds             The flow makes a run-time copy of the     Sign-off power check, with      Open, shown by the
-               placeholder clock-pin power of 1.345 pJ   macro Liberty without its power groups    macro power equal to 16 x 2 mW  sign-off power check
-               an edge, 2.86 mW on rclk at 1.0625 GHz    and names it as the macro's Liberty, so                                   on the final netlist
-               and 1.35 mW on wclk. Sign-off adds it to  the locked 2 mW is what counts.
-               the 2 mW per macro, so each macro counts
-               4 to 6 mW.
+R7   minor     In scan shift the flops driving the       Macro read and write enables are held     test=scan (a shift with writes  Fixed in run C.
+               macro write inputs shift pattern data     low while scan_en is high. Synchronizer   offered leaves both banks       test=scan passed on
+               and write all 16 macros in every cycle.   stages are stitched next to each other    unchanged), scan shift          the final netlist,
+               Stitching by location could end a chain   and no chain ends on a first stage. The   simulation through every        and the shift
+               on the first stage of a synchronizer.     matrices are reloaded after scan test.    chain, sign-off crossings in    simulation passed
+                                                                                                   shift mode, scan check in CI    through all 12
+                                                                                                                                   chains with no
+                                                                                                                                   error. The CI scan
+                                                                                                                                   check found the
+                                                                                                                                   synchronizer stages
+                                                                                                                                   adjacent and no
+                                                                                                                                   chain ending on a
+                                                                                                                                   first stage.
+                                                                                                                                   Sign-off searches
+                                                                                                                                   crossings in func
+                                                                                                                                   mode only. Its
+                                                                                                                                   constraint check
+                                                                                                                                   found every path
+                                                                                                                                   between clocks
+                                                                                                                                   bounded in shift
+                                                                                                                                   mode.
+R8   serious   A 10 to 12 um channel between a slice's   An 18 um channel holds 14 um of rows.     Floorplan check in CI (keep-    Fixed in run C. The
+               macros, and the gaps between pairs, left  The gaps carry a placement blockage.      outs, macro orientation),       CI floorplan check
+               no tapped rows after 2 um halos. The      Input staging and the clock root sit      placed utilization and          passed (halos, macro
+               crossbar, the coefficient registers,      below the macro band. Utilization is      legalization displacement from  orientation, pin
+               input staging and the macro hold buffers  judged on the row area as well            the placement flow run          sides, chains).
+               had no sites, and the remaining rows ran  (Specification, sections 8 and 11.2).                                     Legalization moved
+               at 56 to 75%.                                                                                                       cells 0.2 um on
+                                                                                                                                   average and 13.2 um
+                                                                                                                                   at most, at 46.1% of
+                                                                                                                                   the row area.
+R9   serious   2,272 macro inputs each need 50 ps of     wmask_in is tied high, which leaves       Hold buffer count and FF hold   Fixed in run C. 52
+               hold at FF. A flop at zero skew gives     1,248 inputs. Macro clock pins may        slack after the clock tree,     hold buffers feed
+               about 29 ps, so each input needed 3 to 6  arrive up to 40 ps early within the 80    sign-off slack at FF            macro inputs in the
+               buffers, 6,800 to 13,600 cells that were  ps skew. About 3,700 hold buffers are in                                  final database,
+               neither budgeted nor given rows.          the estimate, with rows at the channel                                    against about 3,700
+                                                         mouths.                                                                   in the plan. Most of
+                                                                                                                                   the 5,234 hold
+                                                                                                                                   buffers in all feed
+                                                                                                                                   scan inputs.
+                                                                                                                                   Sign-off hold at FF
+                                                                                                                                   is +5.1 ps.
+R10  serious   A 72 um tall block holds one or two rows  Feed points lie in two rows, 16 um and    Sign-off IR check with those    Fixed in run C.
+               of 40 um feed points depending on the     56 um above the south core edge, on a 40  sources, strap share script     Sign-off's IR drop
+               grid offset. With one row the IR drop is  um pitch per net. Each lands on an M7                                     with the 32 feed
+               2.6 to 3.8% against 3%, and feed points   strap of its own net, whose 10 um pitch                                   points as sources is
+               can miss a strap of their net.            divides 40 um, and the points are the                                     2.68% on VDD and
+                                                         sign-off power sources (Specification,                                    2.47% on VSS at
+                                                         section 10).                                                              70.7 mW. Straps take
+                                                                                                                                   21.8% of M6 and
+                                                                                                                                   14.3% of M7.
+R11  serious   The kit's macro Liberty holds             The flow makes a run-time copy of the     Sign-off power check, with      Fixed in run C.
+               placeholder clock-pin power of 1.345 pJ   macro Liberty without its power groups    macro power equal to 16 x 2 mW  Sign-off power is
+               an edge, 2.86 mW on rclk at 1.0625 GHz    and names it as the macro's Liberty, so                                   70.7 mW, of which
+               and 1.35 mW on wclk. Sign-off adds it to  the locked 2 mW is what counts.                                           the 16 macros take
+               the 2 mW per macro, so each macro counts                                                                            32.4 mW, not the 64
+               4 to 6 mW.                                                                                                          to 96 mW that the
+                                                                                                                                   placeholder power
+                                                                                                                                   gave.
 R12  minor     The 72 um outline height is 266.7 rows    The core height is a whole number of      Floorplan check in CI           Fixed on the first
                of 0.27 um.                               rows and the width a multiple of eight                                    floorplan run
                                                          0.054 um sites, so every slice is whole.
@@ -117,14 +145,16 @@ table below gives them in the same form.
 ===  ========  ========================================  ========================================  ==============================  ====================
 #    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
 ===  ========  ========================================  ========================================  ==============================  ====================
-L1   serious   The insertion delay was only capped at    The insertion delay target is two-sided,  Clock script and port check     Open, measured after
-               350 ps. A tree at 290 ps, with both       350 ps with a tolerance of +0/-30 ps at   after the clock tree            the clock tree run
-               neighbours at 350 ps, captures the north  SS. The project's port check also times
-               inputs 60 ps early, which leaves 478 ps   the ports against neighbour clocks at
-               instead of 538 ps for the E0 path. It     350 ps (Specification, sections 9 and
-               also launches the south outputs 60 ps     11.4).
-               early, so the neighbour's hold needs 68
-               ps of minimum output delay.
+L1   serious   The insertion delay was only capped at    The insertion delay target is two-sided,  Clock script and port check     Fixed in run C. Mean
+               350 ps. A tree at 290 ps, with both       350 ps with a tolerance of +0/-30 ps at   after the clock tree            insertion delay
+               neighbours at 350 ps, captures the north  SS. The project's port check also times                                   335.9 ps at SS. The
+               inputs 60 ps early, which leaves 478 ps   the ports against neighbour clocks at                                     port check against
+               instead of 538 ps for the E0 path. It     350 ps (Specification, sections 9 and                                     neighbour clocks at
+               also launches the south outputs 60 ps     11.4).                                                                    350 ps passed at SS
+               early, so the neighbour's hold needs 68                                                                             and FF, with the
+               ps of minimum output delay.                                                                                         worst hold +12.0 ps
+                                                                                                                                   (out_data[54] at
+                                                                                                                                   FF).
 L2   serious   A tap reset during a swap of subcarrier   The held index register has no reset and  test=reset_swap (tap reset in   Fixed
                6 clears the held index to 0 while the    loads only when a new request is          each cycle of a swap)
                receiver still samples it, so             launched, never at an edge in tap
