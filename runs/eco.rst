@@ -52,7 +52,9 @@ clknet_leaf_N_ nets), so that its depth in the tree stays the same:
 
 In every version, hold repair on placement estimates also added about 60 hold
 buffers on scan-in pins, where the extracted hold slack was positive. The
-estimates overstate those short paths; the buffers cost no timing.
+placement estimates and the port reference that the stage had picked before
+reading any parasitics, 9.6 ps before the mean at FF, overstated those short
+paths.
 
 Results
 =======
@@ -74,5 +76,6 @@ The input column is run C's database before the stage, as sign-off read it
 through the first pass of the second version (its routing failed there only
 through the extraction order described above). The flow's own
 timing after the stage read -4.8 ps of hold where sign-off read +5.1 ps at FF.
-The two differ in the parasitics of the fast corner, and sign-off's figure is
-the one that counts; the flow's figure is not used to judge the stage.
+The flow and sign-off timing record gives the causes of that difference and
+run D, in which the stage repairs on extracted parasitics, added no cell and
+reads the same slack as sign-off.
