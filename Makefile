@@ -63,7 +63,7 @@ STACK_SOURCES := scripts/setup_stack.py $(addprefix $(KIT_DIR)/, \
                    KLayout/asap7.lyt KLayout/asap7.lyp)
 
 platform:
-	$(call run_stage,platform,$(STACK_SOURCES),$(PLATFORM_SETTINGS),python3 scripts/setup_stack.py --out $(STACK_DIR))
+	$(call run_stage,platform,$(STACK_SOURCES),$(PLATFORM_SETTINGS),python3 scripts/setup_stack.py --kit $(KIT_DIR) --out $(STACK_DIR))
 
 # Sequential Liberty of every corner without the clock-gate arc conditions
 SEQ_KIT_LIBS  := $(foreach corner,SS FF TT,$(foreach vt,$(VT_TAGS),$(LIB_DIR)/$(call seq_lib,$(vt),$(corner))))
@@ -138,20 +138,21 @@ fill: eco
 STACK_CHECK_DIR ?= $(BUILD_DIR)/stack_check
 
 stack-compare: platform
-	python3 scripts/compare_stack.py --derived $(STACK_DIR)
+	python3 scripts/compare_stack.py --kit $(KIT_DIR) --derived $(STACK_DIR)
 
 # Both stack checks must fail on their bad inputs
 stack-bad-inputs: platform
 	rm -rf $(STACK_CHECK_DIR) && mkdir -p $(STACK_CHECK_DIR)
 	cp -r $(STACK_DIR) $(STACK_CHECK_DIR)/platform
 	sed -i -f tests/cases/stack/m5_pitch.sed $(STACK_CHECK_DIR)/platform/lef/asap7_tech_1x_201209.lef
-	if python3 scripts/compare_stack.py --derived $(STACK_CHECK_DIR)/platform > $(STACK_CHECK_DIR)/compare.log; then exit 1; fi
+	if python3 scripts/compare_stack.py --kit $(KIT_DIR) --derived $(STACK_CHECK_DIR)/platform > $(STACK_CHECK_DIR)/compare.log; then exit 1; fi
 	grep -q "PITCH 0.050" $(STACK_CHECK_DIR)/compare.log
 	$(PYTHON_EXE) tests/cases/stack/make_gds.py $(STACK_CHECK_DIR)
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(STACK_CHECK_DIR)/stack_good.gds
 	if $(PYTHON_EXE) scripts/check_gds_layers.py $(STACK_CHECK_DIR)/stack_m8.gds > $(STACK_CHECK_DIR)/gds.log; then exit 1; fi
 	grep -q "80/0 .*M8 .*removed layer" $(STACK_CHECK_DIR)/gds.log
 	if $(PYTHON_EXE) scripts/check_gds_layers.py $(STACK_CHECK_DIR)/missing.gds; then exit 1; fi
+	tests/cases/stack/unreadable_kit.sh $(KIT_DIR) $(STACK_CHECK_DIR)/unreadable_kit
 
 # ============================================================================
 # Bench and function
@@ -204,10 +205,11 @@ scan-bad-inputs: final
 signoff:
 	scripts/ci_steps.sh \
 	  build "$(MAKE) fill final timing gds views" \
-	  command "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full" \
+	  command "signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full" \
 	  stack "$(MAKE) stack-compare stack-bad-inputs" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs" \
 	  checks "$(MAKE) checks check-bad-inputs" \
+	  views "$(MAKE) check-views check-views-bad-inputs views-repeat" \
 	  scan "$(MAKE) scan-shift scan-bad-inputs"
 
 # ============================================================================

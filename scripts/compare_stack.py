@@ -5,7 +5,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import os
 import re
 import sys
 from pathlib import Path
@@ -13,7 +12,6 @@ from pathlib import Path
 REMOVED_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
 LAYER_PATTERN = re.compile(r"\b(" + "|".join(REMOVED_LAYERS) + r")\b")
 
-REPOSITORY = Path(__file__).resolve().parent.parent
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 
 # derived file, kit file, kind, and the kept lines that may still name a
@@ -47,8 +45,13 @@ class Unit:
 
 
 def read_lines(path):
-    with open(path, newline="") as handle:
-        return handle.read().splitlines(keepends=True)
+    """Lines of a file, or None when it cannot be read."""
+    try:
+        with open(path, newline="") as handle:
+            return handle.read().splitlines(keepends=True)
+    except (OSError, UnicodeDecodeError) as error:
+        print(f"  FAIL  cannot read {path}: {error}")
+        return None
 
 
 def named_layers(text):
@@ -230,25 +233,29 @@ def via_stack(lef_lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the derived stack with the kit.")
-    parser.add_argument("--platform",
-                        default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                             "platforms", "asap7"))
-    parser.add_argument("--derived", default=str(REPOSITORY / "build" / "platform"))
+    parser.add_argument("--kit", required=True, type=Path,
+                        help="ASAP7 platform folder of the kit, for example $FLOW_HOME/platforms/asap7")
+    parser.add_argument("--derived", required=True, type=Path,
+                        help="folder that setup_stack.py wrote")
     arguments = parser.parse_args()
 
-    kit = Path(arguments.platform)
-    derived = Path(arguments.derived)
+    kit = arguments.kit
+    derived = arguments.derived
+    for label, folder in (("kit", kit), ("derived stack", derived)):
+        if not folder.is_dir():
+            print(f"cannot read the {label}: {folder} is not a folder")
+            print("STACK COMPARE FAIL")
+            sys.exit(1)
     failed = False
 
     # every derived file must be one of the compared views; the build's own
     # log and content stamp sit beside them
     expected = {name for name, _, _, _ in VIEWS} | {"platform.log", "stamp"}
-    if derived.is_dir():
-        for path in sorted(derived.rglob("*")):
-            name = path.relative_to(derived).as_posix()
-            if path.is_file() and name not in expected:
-                print(f"{name}\n  FAIL  not a known view of the stack")
-                failed = True
+    for path in sorted(derived.rglob("*")):
+        name = path.relative_to(derived).as_posix()
+        if path.is_file() and name not in expected:
+            print(f"{name}\n  FAIL  not a known view of the stack")
+            failed = True
 
     # LEFs first: the extraction rules are read through them
     lefs = {}
@@ -268,6 +275,9 @@ def main():
 
         original_lines = read_lines(kit_path)
         derived_lines = read_lines(derived_path)
+        if original_lines is None or derived_lines is None:
+            failed = True
+            continue
         if kind == "lef":
             original, result = lef_units(original_lines), lef_units(derived_lines)
         elif kind == "rcx":

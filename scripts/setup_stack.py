@@ -5,7 +5,6 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import os
 import re
 import sys
 from pathlib import Path
@@ -15,8 +14,6 @@ from pathlib import Path
 # assignment then stops with a segmentation fault, so it goes with M9.
 REMOVED_LAYERS = ("M8", "M9", "V7", "V8", "V9", "Pad")
 LAYER_PATTERN = re.compile(r"\b(" + "|".join(REMOVED_LAYERS) + r")\b")
-
-REPOSITORY = Path(__file__).resolve().parent.parent
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 MACRO_LIB = "lib/NLDM/fakeregfile_64x64.lib"
@@ -44,8 +41,11 @@ LEF_BLOCKS = ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "UNITS",
 
 
 def read_lines(path):
-    with open(path, newline="") as handle:
-        return handle.read().splitlines(keepends=True)
+    try:
+        with open(path, newline="") as handle:
+            return handle.read().splitlines(keepends=True)
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read the kit file {path}: {error}")
 
 
 def write_lines(path, lines):
@@ -203,25 +203,25 @@ def drop_internal_power(lines):
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Build the seven-metal ASAP7 views.")
-    parser.add_argument("--platform",
-                        default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                             "platforms", "asap7"))
-    parser.add_argument("--out", default="build/platform",
-                        help="output folder, relative to the repository root")
+    parser = argparse.ArgumentParser(
+        description="Build the seven-metal ASAP7 views from an installed kit.")
+    parser.add_argument("--kit", required=True, type=Path,
+                        help="ASAP7 platform folder of the kit, for example $FLOW_HOME/platforms/asap7")
+    parser.add_argument("--out", required=True, type=Path,
+                        help="folder for the derived views")
     arguments = parser.parse_args()
 
-    platform = Path(arguments.platform)
-    output = REPOSITORY / arguments.out
+    platform = arguments.kit
+    output = arguments.out
+    if not platform.is_dir():
+        fail(f"cannot read the kit: {platform} is not a folder")
     for name in (TECH_LEF, RCX_RULES, MACRO_LIB) + LINE_VIEWS + COPIED_VIEWS:
         if not (platform / name).is_file():
-            fail(f"kit file {platform / name} is missing")
+            fail(f"cannot read the kit: {platform / name} is missing")
 
-    # keep the derived kit out of the checkout itself
-    resolved = output.resolve()
-    build = (REPOSITORY / "build").resolve()
-    if resolved.is_relative_to(REPOSITORY) and not resolved.is_relative_to(build):
-        fail(f"{output} is inside the repository but not under build/")
+    # the derived views never overwrite the kit they come from
+    if output.resolve().is_relative_to(platform.resolve()):
+        fail(f"{output} is inside the kit {platform}")
 
     written = []
 
@@ -233,6 +233,12 @@ def main():
 
     original_layers = routing_layers(original_lef)
     derived_layers = routing_layers(derived_lef)
+    missing = [f"M{level}" for level in range(1, 10) if f"M{level}" not in original_layers]
+    if missing:
+        fail(f"cannot read the kit: {platform / TECH_LEF} defines no routing layer "
+             f"{' '.join(missing)}")
+    if derived_layers[:7] != [f"M{level}" for level in range(1, 8)] or len(derived_layers) != 7:
+        fail(f"derived routing layers are {' '.join(derived_layers)}, not M1 to M7")
 
     # routing views and KLayout technology
     for name in LINE_VIEWS:

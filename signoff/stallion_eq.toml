@@ -132,6 +132,37 @@ from   = ["u_tap_update.swap_index*"]
 reason = "the swap index is held from before the request rises until the acknowledge returns, and is used only when the synchronized request rises"
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The released views are committed under handoff/ and must equal the ones
+# that a clean build writes
+
+[[rebuilt]]
+committed = "handoff/stallion_eq.lef"
+built     = "build/views/stallion_eq.lef"
+
+[[rebuilt]]
+committed = "handoff/stallion_eq_slow.lib"
+built     = "build/views/stallion_eq_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/stallion_eq_fast.lib"
+built     = "build/views/stallion_eq_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/stallion_eq_typical.lib"
+built     = "build/views/stallion_eq_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/stallion_eq_func.sdc"
+built     = "build/views/stallion_eq_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/stallion_eq_shift.sdc"
+built     = "build/views/stallion_eq_shift.sdc"
+
+# ============================================================================
 # Faults
 # ============================================================================
 
