@@ -68,9 +68,10 @@ define views_failure
 endef
 
 # The slow model and the abstract, damaged by the scripts of the case folder,
-# and a views folder without them
+# a views folder with the abstract alone, and one without either
 check-views-bad-inputs: views
-	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)/views $(VIEWS_BAD_DIR)/missing
+	@rm -rf $(VIEWS_BAD_DIR) && mkdir -p $(VIEWS_BAD_DIR)/views $(VIEWS_BAD_DIR)/missing $(VIEWS_BAD_DIR)/no_model
+	@cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_BAD_DIR)/no_model/
 	@tclsh $(VIEWS_CASES)/damage_model.tcl $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_BAD_DIR)/views/$(DESIGN)_slow.lib
 	@tclsh $(VIEWS_CASES)/damage_abstract.tcl $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_BAD_DIR)/views/$(DESIGN).lef
 	@echo "check-views-bad-inputs: flat block at slow, log in $(VIEWS_BAD_DIR)/flat_slow.log"
@@ -80,8 +81,8 @@ check-views-bad-inputs: views
 	  CHECK=model CORNER=slow VIEWS_DIR=$(VIEWS_BAD_DIR)/views CHECK_DIR=$(VIEWS_BAD_DIR))
 	$(call views_failure,abstract_damaged,layer M8 of the abstract|pin in_data[0] is not on the north edge|pin tap_clk on the west edge is on M6|M3 obstructions leave part of the core open,\
 	  CHECK=abstract VIEWS_DIR=$(VIEWS_BAD_DIR)/views CHECK_DIR=$(VIEWS_BAD_DIR))
-	$(call views_failure,model_missing,not found,\
-	  CHECK=model CORNER=slow VIEWS_DIR=$(VIEWS_BAD_DIR)/missing CHECK_DIR=$(VIEWS_BAD_DIR))
+	$(call views_failure,model_missing,$(DESIGN)_slow.lib not found,\
+	  CHECK=model CORNER=slow VIEWS_DIR=$(VIEWS_BAD_DIR)/no_model CHECK_DIR=$(VIEWS_BAD_DIR))
 	$(call views_failure,abstract_missing,not found,\
 	  CHECK=abstract VIEWS_DIR=$(VIEWS_BAD_DIR)/missing CHECK_DIR=$(VIEWS_BAD_DIR))
 	@echo "check-views-bad-inputs: the views check failed on every bad input"
