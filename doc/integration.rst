@@ -1,0 +1,725 @@
+=============================
+Stallion-EQ Integration Notes
+=============================
+
+1. Design
+=========
+
+Stallion-EQ is one slice of a dual-carrier 8x8 real-valued MIMO equalizer, and
+the chip holds 32 of them. Each of its two lanes takes a vector of eight 6-bit
+samples and a 6-bit subcarrier index per dsp_clk cycle on the north edge and
+returns eight 8-bit equalized samples on the south edge 7 cycles later, with
+no stall. The adaptation engine writes coefficients and swaps matrices over the
+west edge on tap_clk, and a register port on the east edge reads counts and the
+active banks on reg_clk. The Stallion-EQ Specification gives the design and the
+Stallion-EQ Interface gives the ports, protocols and registers.
+
+The block is one flat level, ``stallion_eq``, built on ASAP7 with a seven-metal
+stack derived from the kit, at dsp_clk 1.0625 GHz (0.941 ns). It contains
+16 ``fakeregfile_64x64`` register file macros and 49,862 placed standard cells.
+The figures in these notes come from run D unless another run is named. Run D
+is the flow of commit d7d5350, built again from synthesis, and the released
+views of section 9 are written from its final database. Release run E, a
+clean build of commit 4fb7be8 by `make signoff`, gave the same figures and
+byte-identical views, and sign-off passed it with ``--release``. Coordinates
+are in um from the die origin at the south-west corner.
+
+2. Outline and keep-outs
+========================
+
+The block is a 5:1 rectangle with its long axis from west to east. The 16
+macros stand in pairs along the north edge, one pair per slice of 38.988 um,
+with the logic of each slice below its pair. The table below gives the outline.
+
+=====================================  ===============================================
+Item                                   Value
+=====================================  ===============================================
+Die                                    314.064 x 64.530 um
+Core                                   311.904 x 62.370 um, 1.08 um in from each die
+                                       edge
+Rows                                   231 rows of 0.27 um, 5,776 sites of 0.054 um
+Macros                                 8.36 x 28.0 um, lower edge at y = 35.424 um
+Macro pair of slice k (k = 0 to 7)     E macro at x = 3.214 + 38.988k um in MY, O
+                                       macro 26.360 um further east in R0
+Macro halo                             2 um on each side
+Channel in each pair                   18 um between the E and O macros
+Placement blockages                    9, in the gaps between pairs and at both ends,
+                                       from y = 33.424 um to the core's north edge
+Macro routing blockage                 M1 to M4 over each macro
+Top routing and supply layer           M7
+=====================================  ===============================================
+
+The north pins span 31.968 um at the centre of the edge, more than the 4.268 um
+gap between pairs 3 and 4, so their M5 wires pass over macros O3 and E4.
+
+The LEF abstract of section 9 obstructs M1 to M7 over the whole outline, so a
+chip router sees no free track over the block. Routing over the block needs an
+abstract that opens the tracks of section 4.3.
+
+3. Pins
+=======
+
+3.1 Edges
+---------
+
+Pins are 0.024 x 0.192 um rectangles that touch the die edge, on M5 on the long
+edges and on M4 at the ends. Positions below are pin centres read from the
+final DEF. The table below gives each edge.
+
+=====  =====  ====  ===========================  ===================================================
+Edge   Layer  Pins  Span (um)                    Pitch and order
+=====  =====  ====  ===========================  ===================================================
+North  M5     112   x = 140.892 to 172.860,      0.288 um. From west to east: in_data bits 47 down
+                    y = 64.434                   to 0, in_index bits 5 down to 0, in_valid[0],
+                                                 dsp_rst_n, dsp_clk, in_valid[1], in_index bits 6
+                                                 up to 11, in_data bits 48 up to 95.
+South  M5     142   x = 2.076 to 311.964,        2.496 um inside each lane's half slice, 1.248 um in
+                    y = 0.096                    the two half slices that also carry a lane's valid
+                                                 and index. Each group rises in bit number from
+                                                 west to east.
+West   M4     99    y = 3.132 to 31.356,         0.288 um. From south to north: scan_in[0] to
+                    x = 0.096                    scan_in[11], scan_en, test_mode, tap_rst_n,
+                                                 tap_clk, tap_wr_valid, tap_wr_index, tap_wr_row,
+                                                 tap_wr_data, tap_wr_ready, tap_swap_valid,
+                                                 tap_swap_index, tap_swap_ready, each bus from bit
+                                                 0.
+East   M4     93    y = 3.996 to 30.492,         0.288 um. From south to north: reg_rst_n,
+                    x = 313.968                  reg_clk, reg_req, reg_write, reg_addr, reg_wdata,
+                                                 reg_ack, reg_rdata, scan_out[0] to scan_out[11],
+                                                 each bus from bit 0.
+=====  =====  ====  ===========================  ===================================================
+
+The 446 signal pins and the VDD and VSS pins of section 4 make the 448 pins of
+the abstract.
+
+3.2 Lanes and status bits
+-------------------------
+
+On the north edge lane 0 lies west of dsp_clk and lane 1 east of it, each with
+its lowest bits nearest the centre. The table below gives where each lane's
+pins and the status bits sit.
+
+=================================  =====  ===========================================
+Pins                               Edge   Position (um)
+=================================  =====  ===========================================
+Lane 0: in_data[47:0],             North  x = 140.892 to 156.444
+in_index[5:0], in_valid[0]
+dsp_rst_n, dsp_clk                 North  x = 156.732 and 157.020
+Lane 1: in_valid[1],               North  x = 157.308 to 172.860
+in_index[11:6], in_data[95:48]
+out_valid[0], out_index[5:0]       South  x = 119.052 to 126.540, west of lane 0's
+                                          bits of slice 3
+out_valid[1], out_index[11:6]      South  x = 177.516 to 185.004, west of lane 1's
+                                          bits of slice 4
+tap_wr_ready, tap_swap_ready       West   y = 29.052 and 31.356
+reg_ack                            East   y = 17.820
+scan_in[11:0]                      West   y = 3.132 to 6.300
+scan_out[11:0]                     East   y = 27.324 to 30.492
+=================================  =====  ===========================================
+
+Slice k drives out_data bits [8k+7:8k] of lane 0 from the west half of its
+width and bits [64+8k+7:64+8k] of lane 1 from the east half. The table below
+gives the south pins of each slice.
+
+=====  ============================================  ============================================
+Slice  Lane 0 (x in um)                              Lane 1 (x in um)
+=====  ============================================  ============================================
+0      out_data[7:0], 2.076 to 19.548                out_data[71:64], 21.564 to 39.036
+1      out_data[15:8], 41.100 to 58.572              out_data[79:72], 60.588 to 78.060
+2      out_data[23:16], 80.076 to 97.548             out_data[87:80], 99.564 to 117.036
+3      out_valid[0], out_index[5:0] and              out_data[95:88], 138.540 to 156.012
+       out_data[31:24], 119.052 to 136.524
+4      out_data[39:32], 158.028 to 175.500           out_valid[1], out_index[11:6] and
+                                                     out_data[103:96], 177.516 to 194.988
+5      out_data[47:40], 197.052 to 214.524           out_data[111:104], 216.540 to 234.012
+6      out_data[55:48], 236.028 to 253.500           out_data[119:112], 255.516 to 272.988
+7      out_data[63:56], 275.004 to 292.476           out_data[127:120], 294.492 to 311.964
+=====  ============================================  ============================================
+
+4. Power grid
+=============
+
+4.1 Straps
+----------
+
+VDD and VSS enter at M7 points and reach the cells through M6, M5 and the
+follow-pin rails on M1 and M2. Seen from above, the block shows vertical M7
+straps over its whole height and horizontal M6 straps below them. The table
+below gives the upper strap layers.
+
+=====  ==========  ========  =============  ===========================================
+Layer  Direction   Width     Pitch per net  Position
+=====  ==========  ========  =============  ===========================================
+M5     Vertical    0.216 um  2.7 um         Over the rows and the macros
+M6     Horizontal  0.416 um  5.4 um         VDD and VSS 2.7 um apart, 23 in all
+M7     Vertical    0.544 um  10.0 um        VDD at x = 4.532 + 10n um and VSS at
+                                            x = 9.532 + 10n um (n = 0 to 30), from
+                                            y = 1.071 to 63.459 um
+=====  ==========  ========  =============  ===========================================
+
+The 31 M7 straps of each net are the VDD and VSS pins of the abstract.
+
+4.2 Feed points
+---------------
+
+The chip feeds each net at M7 points on a 40 um pitch in two rows, 16 um and
+56 um above the core's south edge. Each point lands on an M7 strap of its own
+net, and sign-off uses these 32 points as its power sources. The table
+below gives their coordinates.
+
+=====  ===========================  =============================  ======
+Net    y (um)                       x (um)                         Points
+=====  ===========================  =============================  ======
+VDD    17.080 and 57.080            14.532 + 40n, n = 0 to 7       16
+VSS    17.080 and 57.080            19.532 + 40n, n = 0 to 7       16
+=====  ===========================  =============================  ======
+
+4.3 Tracks left for routing over the block
+------------------------------------------
+
+A track counts as taken when a minimum-width wire on it would overlap a strap
+or come closer to it than the strap's spacing. The table below gives the share
+that the straps take and leave, from the project's strap-share check on the
+final database. The block's own signal routing also uses 25,591 um of M6 and
+499 um of M7 wire.
+
+=====  ===========  ===================  ====================  =====
+Layer  Track pitch  Taken by straps      Left                  Limit
+=====  ===========  ===================  ====================  =====
+M6     0.064 um     213 of 975, 21.8%    762 tracks, 78.2%     25%
+M7     0.064 um     697 of 4,874, 14.3%  4,177 tracks, 85.7%   25%
+=====  ===========  ===================  ====================  =====
+
+4.4 Power and IR drop
+---------------------
+
+Power is taken by sign-off on the test=workload bench run in func mode at the
+typical corner (0.70 V), with each macro counted as 2 mW because the macros
+carry no power data. The IR drop is static, with ideal supplies at the 32 feed
+points. The table below gives the figures of run D.
+
+===========================  ==================================================
+Figure                       Run D
+===========================  ==================================================
+Total power                  70.7 mW, of which macros 32.4 mW, clock 10.5 mW,
+                             leakage 0.03 mW
+Current per feed point       6.3 mA on average (101 mA over 16 points)
+VDD drop                     2.68% (18.8 mV) at macro O3, x = 150.718,
+                             y = 49.344 um
+VSS drop                     2.46% (17.3 mV) at macro E4, x = 163.346,
+                             y = 49.344 um
+Limit                        3% per rail
+===========================  ==================================================
+
+The limit of 3% is counted from the feed points down to the cell rails, and
+the block uses 2.68% of it. Any drop in the chip grid ahead of the feed points
+adds to these figures, so the chip must share the limit out between the two
+levels.
+
+5. Clocks
+=========
+
+5.1 dsp_clk
+-----------
+
+dsp_clk enters at the north centre and drives one balanced tree with the
+4,984 dsp_clk flops and the 16 macro read clocks as sinks. The tree must keep
+the skew at 80 ps or less and the mean insertion delay at 320 to 350 ps at SS.
+The table below gives the project's clock check on the extracted final
+database (arrival midway between early and late), with sign-off's mean
+arrival at the dsp_clk registers and the furthest of the 268 dsp_clk port
+registers from that mean.
+
+========================================  =================  =================
+Figure                                    SS                 FF
+========================================  =================  =================
+Mean insertion delay, flops               334.9 ps           202.9 ps
+Earliest and latest flop                  311.0, 372.8 ps    187.4, 231.2 ps
+Macro rclk arrival                        316.1 to 369.9 ps  188.1 to 225.6 ps
+Skew over all sinks                       61.8 ps            43.8 ps
+Mean arrival (sign-off)                   334.9 ps           202.9 ps
+Port registers from the mean (sign-off)   37.9 ps            28.2 ps
+========================================  =================  =================
+
+5.2 What the neighbours must match
+----------------------------------
+
+The filter bank on the north edge and carrier recovery on the south edge clock
+their port registers with an insertion delay of 350 ps at SS. The port budgets
+of section 6 assume that figure, and the project's port check times in_* and
+out_* against neighbour clocks that arrive 350 ps after the edge at the dsp_clk
+pin. At FF the check puts the neighbour clocks at this block's own mean, 202.9
+ps. A north neighbour whose port registers are clocked later than assumed takes
+the difference off the input setup margins of section 6.3, and a south
+neighbour whose port registers are clocked later takes it off the output hold
+margins, which are 11.0 ps at FF. Earlier neighbour clocks take it off
+the input hold and output setup margins instead.
+
+5.3 tap_clk and reg_clk
+-----------------------
+
+tap_clk (500 MHz) enters at the west end and drives the write pipeline and the
+16 macro write clocks along the macro band. reg_clk (100 MHz) enters at the
+east end and drives the register file. Neither tree has an insertion target,
+and their port budgets are counted from the mean arrival at their port
+registers. The table below gives their figures.
+
+=======  ======  ==============================  =======================  ==================
+Clock    Period  Mean arrival, SS/FF             Port registers from the  Flop spread, SS
+                 (sign-off)                      mean, SS (sign-off)      (own check)
+=======  ======  ==============================  =======================  ==================
+tap_clk  2.0 ns  353.8 ps / 233.2 ps             44.5 ps of 100 ps        99.4 ps
+reg_clk  10 ns   114.6 ps / 70.4 ps              42.3 ps of 500 ps        49.4 ps
+=======  ======  ==============================  =======================  ==================
+
+5.4 Asynchronous relations
+--------------------------
+
+The three clocks are mutually asynchronous. Every crossing is a two-flop
+synchronizer on a level, a Gray-coded count or the swap handshake, except the
+held swap index, which is stable while it is read. Crossings and the three
+reset inputs are bounded to one dsp_clk period (0.941 ns) with ``set_max_delay
+-ignore_clock_latency`` and have their hold check cut. Section 8 lists these
+exceptions.
+
+6. Port timing
+==============
+
+6.1 Budgets
+-----------
+
+Budgets are external delays counted from the mean clock arrival at the port
+registers. The minimum external delay of all ports is 0. The table below gives
+the maximum of each port group in each mode.
+
+==================================  ========  =============  =============
+Ports                               Clock     func           shift
+==================================  ========  =============  =============
+in_valid, in_index, in_data         dsp_clk   input 375 ps   input 4.0 ns
+out_valid, out_index, out_data      dsp_clk   output 425 ps  output 4.0 ns
+tap_wr_*, tap_swap_*                tap_clk   1.0 ns each    4.0 ns
+reg_req, reg_write, reg_addr,       reg_clk   5.0 ns each    4.0 ns
+reg_wdata, reg_ack, reg_rdata
+scan_in[9:0], scan_out[9:0]         dsp_clk   376 ps         4.0 ns
+scan_in[10], scan_out[10]           tap_clk   800 ps         4.0 ns
+scan_in[11], scan_out[11]           reg_clk   4.0 ns         4.0 ns
+dsp_rst_n, tap_rst_n, reg_rst_n     async     0.941 ns       held high
+==================================  ========  =============  =============
+
+Each scan budget is 40% of its chain's clock period. A reset budget is the
+maximum delay from the pin to the first synchronizer flop.
+
+6.2 Drivers and loads
+---------------------
+
+All inputs are driven by a ``BUFx4_ASAP7_75t_L`` and all outputs drive 4 fF,
+in the constraints and in the sign-off port environment alike. All outputs are
+register outputs. The on-chip variation is 5% early and late, and
+10% on the macros, whose view is typical only.
+
+6.3 Port margins
+----------------
+
+The table below gives the project's port check on the extracted final
+database, with the neighbour clocks of section 5.2 and the budgets above.
+
+=========  ====  ==========  ==========  ==========  ==========
+Port       Bits  Setup, SS   Hold, SS    Setup, FF   Hold, FF
+=========  ====  ==========  ==========  ==========  ==========
+in_data    96    245.5 ps    109.4 ps    405.7 ps    37.1 ps
+in_index   12    283.6 ps    113.7 ps    422.8 ps    38.9 ps
+in_valid   2     283.2 ps    104.6 ps    407.8 ps    40.1 ps
+out_data   128   311.9 ps    24.4 ps     391.2 ps    11.0 ps
+out_index  12    317.5 ps    58.1 ps     392.1 ps    31.8 ps
+out_valid  2     329.7 ps    71.8 ps     382.8 ps    54.6 ps
+=========  ====  ==========  ==========  ==========  ==========
+
+The worst output hold is at out_data[54], and the worst input setup at
+in_data[92], at both corners.
+
+6.4 Timing models
+-----------------
+
+Each Liberty model is written in an OpenROAD session of its own from the final
+database, with the extracted parasitics of its corner, the func constraints
+and propagated clocks. The ports keep no driving cell, and the output load of
+the constraints is set to 0, so the level above adds its own drivers and
+loads. The table below gives the arcs of each model.
+
+=========================  ====================================================
+Arc                        Pins and values
+=========================  ====================================================
+Setup and hold             221 inputs against their clocks, measured on the
+                           block's own paths with the derates of the
+                           constraints
+Setup alone                The three resets, and tap_rst_n and reg_rst_n also
+                           against dsp_clk
+Clock to output, latest    All 189 outputs, without derate
+Clock to output, earliest  All 189 outputs, a second arc with the earliest
+                           arrival, conditioned on the output's clock
+Insertion delay            dsp_clk, tap_clk and reg_clk, as minimum and maximum
+                           clock tree path
+=========================  ====================================================
+
+The level above applies its own derate to the delay arcs. The setup and hold
+values already include the block's 5% (10% on the macros) and must not be
+derated again. The earliest arc carries ``when`` on its clock pin because
+OpenSTA keeps only one of two unconditional arcs between the same pins, and the
+clock is high after every rising edge. scan_en, test_mode and reg_wdata[31:4]
+carry no arc, because they are constant or unread in func mode. The models
+hold pin capacitances but no power data and no shift-mode timing.
+
+7. Resets and scan
+==================
+
+7.1 Resets
+----------
+
+The three resets are active low and asynchronous at the pins, and each enters
+a two-flop synchronizer on its clock. All three clocks must run while a reset
+is asserted, and the resets may be released in any order. Below, edge 1 is the
+first edge of the reset's clock that samples the pin high. The synchronizer
+may take one more edge in silicon, given in parentheses. The table below gives
+the minimum length of each reset and the first cycles after its release.
+
+=========  ========  ===========================  ================================================
+Reset      Clock     Minimum length               After release
+=========  ========  ===========================  ================================================
+dsp_rst_n  dsp_clk   8 cycles (7.5 ns)            Vectors at edges 1 and 2 are ignored. One at
+                                                  edge 3 is served in simulation and may be
+                                                  ignored in silicon. Every vector from edge 4 is
+                                                  served.
+tap_rst_n  tap_clk   16 cycles (32 ns)            After a reset of the minimum length both
+                                                  readies rise at edge 3 (4). They are high by
+                                                  edge 6 at the latest, so the first transfer can
+                                                  be accepted between edges 4 and 6.
+reg_rst_n  reg_clk   4 cycles (40 ns)             A request held from before release is accepted
+                                                  at edge 3 (4) and acknowledged at edge 4 (5).
+=========  ========  ===========================  ================================================
+
+dsp_rst_n and tap_rst_n asserted together for 32 ns also clear the active
+banks, so all subcarriers then read bank 0. All three asserted together for
+60 ns form the power-up reset, which also clears the event counters. The tap
+store is not reset, so each matrix must be written and swapped before use.
+
+7.2 Scan
+--------
+
+The design has full scan and clock gating, with 12 chains each on one clock.
+scan_in[i] on the west edge starts chain i and scan_out[i] on the east edge
+ends it. The table below gives the chains.
+
+======  =======  ==========================================
+Chains  Clock    Flops per chain
+======  =======  ==========================================
+0 to 9  dsp_clk  498 or 499 (4,984 in all)
+10      tap_clk  311
+11      reg_clk  355
+======  =======  ==========================================
+
+In shift mode scan_en and test_mode are high, the three resets are held high by
+the tester, and all three clocks run at 10 ns. test_mode bypasses the reset
+synchronizers with the pins and enables all clock gates. While scan_en is high
+the macro read and write enables are held low, so the 16 macros stay idle and
+the tap store is neither read nor written during shift. Capture cycles can
+still write it and shifting scrambles the active banks, so the power-up reset
+and a reload of all 64 matrices must follow scan test.
+
+A shift simulation of the final netlist passed through all 12 chains with no
+error, and sign-off read +263.8 ps of setup at SS and +4.6 ps of hold at FF in
+shift mode.
+
+8. Timing exceptions
+====================
+
+Sign-off counts 13 exceptions, covering 1,054 endpoints over both modes: the
+eight crossing bounds of the shared crossings constraints, which both modes
+read, and five case-analysis commands. Endpoint counts are those of sign-off's
+constraint audit at SS. The table below gives each exception.
+
+===  =========================================  ====  =====  ==============================================
+#    Exception                                  func  shift  Reason
+===  =========================================  ====  =====  ==============================================
+1    ``set_max_delay 941`` from the three       10    0      Each reset enters a two-flop synchronizer, so
+     reset inputs                                            it is bounded to one dsp_clk period instead of
+                                                             being timed against a clock.
+2    ``set_false_path -hold`` from the three    10    0      As 1. In shift mode the resets are constant.
+     reset inputs
+3    ``set_max_delay 941``, tap_clk to dsp_clk  66    65     Swap request into its synchronizer and held
+                                                             index into the bank logic. The index is stable
+                                                             from before the request rises until the
+                                                             acknowledge returns.
+4    ``set_false_path -hold``, tap_clk to       66    65     As 3.
+     dsp_clk
+5    ``set_max_delay 941``, dsp_clk to tap_clk  65    65     Active-bank bits and the swap acknowledge into
+                                                             tap_clk synchronizers.
+6    ``set_false_path -hold``, dsp_clk to       65    65     As 5.
+     tap_clk
+7    ``set_max_delay 941``, dsp_clk to reg_clk  128   128    Gray event counts and active-bank bits into
+                                                             reg_clk synchronizers.
+8    ``set_false_path -hold``, dsp_clk to       128   128    As 7.
+     reg_clk
+9    ``set_case_analysis 0`` on scan_en         0     n/a    Test controls are low in func mode.
+10   ``set_case_analysis 0`` on test_mode       0     n/a    As 9.
+11   ``set_case_analysis 1`` on scan_en         n/a   0      Shift enables every scan mux.
+12   ``set_case_analysis 1`` on test_mode       n/a   0      Shift bypasses the reset synchronizers.
+13   ``set_case_analysis 1`` on the three       n/a   0      The tester holds every reset inactive while
+     resets                                                  shifting. With the synchronizers bypassed,
+                                                             the reset pins would otherwise reach the tap
+                                                             readies combinationally.
+===  =========================================  ====  =====  ==============================================
+
+The endpoints add up to 538 in func mode and 516 in shift mode. The case
+analysis sets constants and excepts no endpoint. Every bound is 0.941 ns, and
+no false path or multicycle path is declared for setup.
+
+9. Views
+========
+
+The released views are six files under ``handoff/`` in the repository: the LEF
+abstract, a Liberty model for each corner and the flat constraints for each
+mode. Each begins with a line that names its generator, ``flow/views.tcl``, and
+marks the file as generated. Sign-off's rebuilt check compares each of them
+with the file that a clean build writes. The committed files equal those that
+``make views`` wrote from run D. The table below gives the released views.
+
+=================  ===================================  =================  =====
+View               File                                 Corner             Mode
+=================  ===================================  =================  =====
+LEF abstract       ``handoff/stallion_eq.lef``
+Timing model       ``handoff/stallion_eq_slow.lib``     SS, 0.63 V, 100 C  func
+Timing model       ``handoff/stallion_eq_typical.lib``  TT, 0.70 V, 25 C   func
+Timing model       ``handoff/stallion_eq_fast.lib``     FF, 0.77 V, 0 C    func
+Constraints        ``handoff/stallion_eq_func.sdc``     SS and FF          func
+Constraints        ``handoff/stallion_eq_shift.sdc``    SS and FF          shift
+=================  ===================================  =================  =====
+
+The netlist, parasitics and GDS are built by make from the final database and
+are not committed. The table below gives them with the DEF, in the build
+folder.
+
+=================  ======================================  ==========
+View               File in the build folder                Target
+=================  ======================================  ==========
+GDS                ``final/stallion_eq.gds``               make gds
+DEF                ``final/stallion_eq.def``               make final
+Netlist            ``views/stallion_eq.v``                 make views
+Parasitics         ``views/stallion_eq_CORNER.spef``       make views
+=================  ======================================  ==========
+
+CORNER stands for slow, typical or fast. ``views/stallion_eq_CORNER_model.sdc``
+holds the constraints that each model is written with, and is intermediate,
+not released. The GDS holds the kit's layout of all standard cells and no
+shape on M8, M9 or their vias. The kit has no layout for
+``fakeregfile_64x64``, so the GDS carries an empty cell of that name for the
+chip to fill. The flat constraints stand without the sign-off procedures and
+environment files that the source constraints read, and carry the port
+references picked on the routed block. The three SPEF files are identical,
+because one set of extraction rules serves all corners. Each model is written
+in a session of its own, because with several corners loaded the fast model
+takes the slow clock-to-output times.
+
+The table below gives the make targets that build and check the views.
+
+===========================  ======================================================
+Target                       What it does
+===========================  ======================================================
+make final                   Final database, DEF, netlist and the parasitics of the
+                             three corners
+make timing                  The flow's extracted timing, in one session for each
+                             mode and corner (``build/timing/sessions``)
+make gds                     GDS stream, then a check that no shape lies above M7
+make views                   Every view in ``build/views``, in one session for each
+                             corner's model, each mode's constraints and the
+                             abstract
+make handoff                 make gds and make views
+make handoff-views           Copies the six released views from ``build/views``
+                             into ``handoff/``
+make check-views             The read-back of section 9.1
+make check-views-bad-inputs  The read-back of a damaged slow model, a damaged
+                             abstract and a folder without them, each of which
+                             must fail
+make views-repeat            Writes the views again with 2 threads, and each
+                             released view must equal the built one byte for byte
+===========================  ======================================================
+
+9.1 Read-back comparison
+------------------------
+
+Each timing model is read back as a top level reads it, in a session of its own
+with the technology LEF of the derived stack, the LEF abstract and the
+corner's model, linked into a top of one instance and given the block's func
+constraints. It is compared with the flat final database, which has the
+corner's parasitics, the same constraints read after the parasitics, and no
+driving cell on the ports. At every input the comparison covers the setup and
+hold that the port needs against each clock at the block edge. At every output
+it covers the latest and earliest arrival after the clock edge, with the 4 fF
+load of the constraints.
+
+The tolerance is 2 ps. The setup and hold values of the models are measured on
+the block's own paths with the derates of the constraints, and agree to
+0.1 ps. The output arcs take the port driver at the lumped load of the level
+above, without the resistance of its extracted wire to the pin, so they arrive
+up to 1.6 ps early in run D (reg_rdata[20] at SS, 1.2 ps at FF). The 2 ps
+tolerance covers this and is a quarter of the 8 ps hold uncertainty.
+
+The table below gives the largest difference of each port group at each corner
+in run D, as the model's figure less the flat block's, in ps, with the port
+where it occurs. Input groups compare setup and hold, and output groups the
+latest and earliest arrival. A negative difference at an output means that the
+model's arc arrives early.
+
+==============================  ====================  ====================  ====================
+Ports                           SS                    TT                    FF
+==============================  ====================  ====================  ====================
+in_valid, in_index, in_data     0.0                   0.0                   0.0
+out_valid, out_index, out_data  -1.4 (out_data[74])   -1.3 (out_data[74])   -1.1 (out_data[74])
+tap_* inputs                    0.0                   0.0                   0.0
+tap_wr_ready, tap_swap_ready    -0.5 (tap_wr_ready)   -0.5 (tap_wr_ready)   -0.6 (tap_wr_ready)
+reg_* inputs                    0.0                   0.0                   0.0
+reg_ack, reg_rdata              -1.6 (reg_rdata[20])  -1.5 (reg_rdata[20])  -1.2 (reg_rdata[20])
+scan_in[9:0]                    0.0                   0.0                   0.0
+scan_out[9:0]                   -0.2 (scan_out[8])    -0.2 (scan_out[8])    -0.2 (scan_out[8])
+scan_in[10]                     0.0                   0.0                   0.0
+scan_out[10]                    -0.2                  -0.2                  -0.2
+scan_in[11]                     0.0                   0.0                   0.0
+scan_out[11]                    -0.2                  -0.2                  -0.2
+dsp_rst_n, tap_rst_n,           0.0                   0.0                   0.0
+reg_rst_n
+==============================  ====================  ====================  ====================
+
+Differences of 0.0 are under 0.05 ps. The same target checks the abstract
+against the final database. Its layers stop at M7, its size is the die's, its
+446 signal pins lie on their edges and layers as placed, and its obstructions
+cover the core and the 16 macros on M1 to M7. It also obstructs the kit's six
+threshold-voltage layers (LVTN to SLVTP) over the whole die.
+
+The read-back passed at all three corners and for the abstract, and failed on
+each of its bad inputs. Written again with 2 threads, the six released views
+came out the same byte for byte.
+
+10. Derived metal stack
+=======================
+
+The product drops M8 and M9. A set-up script builds the seven-metal views from
+the installed ASAP7 platform. It removes M8, M9, V7, V8, V9 and the Pad layer,
+which is reached only through V9, with the vias and via rules that use them,
+from the technology LEF. It drops their tracks, routing adjustments, RC lines
+and layer-map entries from the routing, extraction and KLayout views,
+renumbers the levels in its copy of the extraction rules, and writes the macro
+Liberty without its placeholder power. It changes nothing else, so the kit's
+rule decks still apply. A comparison script then shows that the derived views differ from
+the kit by removals only and that vias join M1 to M7 through V1 to V6.
+
+Another block runs both against its own kit installation as follows, with
+``KIT_DIR`` the ASAP7 platform folder and ``OUT_DIR`` the folder for the
+derived views::
+
+    python3 scripts/setup_stack.py --kit KIT_DIR --out OUT_DIR
+    python3 scripts/compare_stack.py --kit KIT_DIR --derived OUT_DIR
+
+The comparison prints STACK COMPARE PASS and exits with 0 only when all views
+pass. Both scripts exit with a non-zero status on a kit folder that they cannot
+read. ``scripts/check_gds_layers.py`` fails on any GDS shape above M7.
+
+The flow and sign-off both extract parasitics with the kit's own rules file,
+``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``. The stack's renumbered copy
+gave about 1% more wire capacitance on the same layout and is not used (Flow
+and sign-off timing, runs C and D, section 5). The table below gives the lines
+that ``make stack-compare`` finds removed from each view of the installed kit.
+
+=======================================  ==========  =======  ==========================
+View                                     Kit lines   Removed  What is removed
+=======================================  ==========  =======  ==========================
+Technology LEF                           861         123      M8, M9, V7, V8, V9, Pad
+Tracks (make_tracks.tcl)                 18          3        M8, M9, Pad
+Layer RC (setRC.tcl)                     20          2        V7, V8
+Global route layers (fastroute.tcl)      3           0
+Extraction rules                         4,367       2,096    M8, M9, Pad
+KLayout technology (asap7.lyt)           135         8        M8, M9, V7, V8, V9, Pad
+KLayout layer properties (asap7.lyp)     3,060       0
+Macro Liberty without power              520         93       internal power, leakage
+=======================================  ==========  =======  ==========================
+
+11. Margins, estimates and open items
+=====================================
+
+11.1 Margins
+------------
+
+The table below gives the margins of run D that a chip-level run can use up.
+
+============================  ================  =========================================
+Figure                        Run D             Limit and note
+============================  ================  =========================================
+Hold at FF, both modes        +4.6 ps           0 ps, into a macro's write data, so an
+                                                estimate. A top level that times the
+                                                block flat may use it up.
+Hold at FF, standard cells    +5.1 ps           0 ps, scan_in[4] to a dsp_clk flop
+Setup at SS, func             +57.6 ps          0 ps
+Output hold at FF, own check  +11.0 ps          0 ps, out_data[54], section 5.2
+Static IR drop, VDD           2.68%             3%, at the macro band's lower edge
+                                                between the two feed rows
+dsp_clk skew, SS              61.8 ps           80 ps
+dsp_clk insertion, SS         334.9 ps          320 to 350 ps
+M6 strap share                21.8%             25%
+Clock-pin slew, TT            55.1 ps           60 ps, at a tap_clk write-enable flop
+Models against the flat       1.6 ps            2 ps, section 9.1
+block
+============================  ================  =========================================
+
+11.2 Estimates
+--------------
+
+The macros come with one typical Liberty view (218 ps read access, 50 ps setup
+and hold) and no SS or FF view. Timing through them is derated by 10%, and every
+figure that rests on them is an estimate, in particular the E1 to E2 and E2 to
+E3 paths and the hold at the macro inputs. The worst hold at FF ends at the
+write data of macro E1 (u_tap_store.g_row[1].u_even), so the +4.6 ps of
+section 11.1 is an estimate too. Each macro is counted at the 2 mW of the
+specification, because the kit's Liberty holds only placeholder clock-pin
+power, and the power and IR drop figures are estimates as well. The kit has no
+layout of the macro, and the GDS carries an empty cell in its place. The kit's
+Verilog model of the macro does not match its LEF, and the project simulates
+its own behavioural model.
+
+11.3 Limits of the views
+------------------------
+
+The LEF abstract obstructs M1 to M7 over the whole outline, so a chip router
+sees no free track over the block. Routing over the block needs another
+abstract that opens the tracks of section 4.3. The read-back of section 9.1
+has the following limits:
+
+* Its input comparison is not independent. The setup and hold of the models
+  come from the same path measurement that the check makes, so it confirms the
+  files as a top level reads them and is no characterisation of its own.
+* The models are read at an ideal input transition, so the slew of a top
+  level's drivers on the inputs is not checked.
+* Outputs are compared at the 4 fF load of the constraints only.
+* Only OpenSTA has read the ``when`` condition of the earliest output arcs.
+  Other tools may treat it differently.
+* The models cover func mode only.
+
+11.4 Not checked
+----------------
+
+The following was not run or not judged in run D:
+
+* No chip top level has read the views. The read-back of section 9.1 links each
+  model into a top of one instance.
+* The kit has no layout of the macro, so DRC and LVS take it as a black box
+  with its LEF pins, and the chip must check the filled cell.
+* The DRC deck ran on 45 of the die's 224 windows, as sign-off samples them,
+  and 38,123 markers of the 13 rules that stock blocks also break were not
+  judged.
+* The kit has no LVS deck and no antenna rules. Sign-off traced the GDS metal
+  and vias to the cell pins and extracted no device.
+* Equivalence was proved with scan_en and test_mode at 0 only.
+* Sign-off's crossing search covers func mode only. In shift mode its
+  constraint check found every path between clocks timed or bounded.
+* Crossings inside the macros, which take two unrelated clocks, are not seen.
+* Power activity comes from a simulation without cell delays, so glitch power
+  is left out.
+* Sign-off's rebuilt check of the released views was not part of run D's
+  sign-off, which ran before the views were committed. It passed in run E.
