@@ -27,6 +27,13 @@ C       7889c5f     Global route           +19.5    0      +14.3   0         n/a
 C       7889c5f     Routed, 0 violations   n/a      n/a    n/a     0         0      10,608     52,680
 C       42b2eb9     ECO, filled, signed    +59.6    0      +5.1    0         0      10,608     49,984
                     off (PASS)
+D       d7d5350     Clock tree             +58.8    0      +12.2   n/a       n/a    10,543     51,790
+D       d7d5350     Global route           +19.5    0      +14.3   0         n/a    10,603     52,618
+D       d7d5350     ECO (no cell added),   +57.6    0      +4.6    0         0      10,603     49,862
+                    filled, signed off
+E       4fb7be8     Clean rebuild by make  +57.6    0      +4.6    0         0      10,603     49,862
+                    signoff, release 1.0
+                    (PASS)
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Run records:
@@ -38,8 +45,19 @@ Run records:
 * The router crash of run A is described in the route crash record.
 * The first full sign-off of run B is described in the first sign-off record.
 * Run C's power grid is described in the IR drop record, its clock stage in
-  section 4 of the clock tree record, and its ECO stage in the ECO record. Its
-  sign-off figures are in signoff.csv.
+  section 4 of the clock tree record, and its ECO stage in the ECO record.
+* Run D reads the constraints on the parasitics of each stage, extracts with
+  the kit's rules, uses clock-gate arcs without conditions and repairs the
+  routed database on extracted parasitics. It is described in the flow and
+  sign-off timing record. Every stage from synthesis ran again (54 minutes on
+  8 threads), and sign-off passed every check except faults, whose two
+  crossings faults could not build while the stack script's arguments were
+  changing. A second sign-off run on the same database, with the views
+  committed and --record, passed all 30 applicable checks and renewed
+  signoff.csv.
+* Release run E, `make signoff` from a clean checkout in an empty build
+  folder, is described in the release record. It reproduced run D's figures
+  and views exactly and gave SIGNOFF PASS with ``--release``.
 
 The signed-off rows of runs B and C give the sign-off command's WNS and hold,
 over both modes and the SS, TT and FF corners. Run C's last row is the

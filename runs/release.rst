@@ -1,0 +1,75 @@
+==================
+Release run E, 1.0
+==================
+
+Run E is `make signoff` from a clean checkout of commit 4fb7be8, in an empty
+build folder, on 8 OpenROAD threads with sign-off at its default of four
+jobs. It rebuilt every stage from the derived stack to the hand-off views and
+then ran sign-off with ``--release`` and every own check with its bad inputs.
+The checkout lay outside the project's usual place, so sign-off found no lock
+folder to compare and reported its lock check as not applicable. The lock was
+compared in the project's own folder on the same day (LOCK PASS).
+
+1. Steps
+========
+
+The table below gives the steps of `make signoff` in run E.
+
+==========  ========================================================  ======  ========
+Step        Content                                                   Result  Time
+==========  ========================================================  ======  ========
+build       Stack, run-time Liberty, synthesis to fill, final         PASS    4,005 s
+            stage, extracted timing, GDS, views
+command     signoff run --release                                     PASS    1,217 s
+stack       Stack comparison and its bad inputs, unreadable kits      PASS    3 s
+floorplan   Floorplan and scan targets and their bad inputs           PASS    23 s
+checks      Clock tree, neighbour ports, strap share, Vt share,       PASS    260 s
+            four-state reset, each with its bad inputs
+views       View read-back, its bad inputs, repeat at 2 threads       PASS    1,988 s
+scan        Scan shift through all 12 chains and its bad inputs       PASS    227 s
+==========  ========================================================  ======  ========
+
+The whole run took 7,723 s (2 hours 9 minutes). The view step is the longest
+after the build, because the read-back measures every port in a session for
+each corner on both sides.
+
+2. Sign-off
+===========
+
+Sign-off gave SIGNOFF PASS with ``--release``: 30 checks passed, and lock,
+frozen, antenna and levels were not applicable. The released views equalled
+the committed ones byte for byte (rebuilt, 6 of 6), and all eight design
+faults were caught (faults, 8 of 8). Every figure equals run D's:
+
+.. code-block:: text
+
+   setup_slack_ns=0.057574 hold_slack_ns=0.004639 placed_cells=49862
+   die_area_um2=20266.54992 ir_drop_pct=2.6794 (VSS 2.4646) power_mw=70.705
+   clock_slew_ps=55.126 mutants 30 of 30, control 20 of 20
+   exceptions=13 excepted_endpoints=1054 utilisation_pct=54.50
+
+The stages wrote the same figures as run D at every step (clock tree +58.8
+and +12.2 ps, global route +19.5 and +14.3 ps, 49,862 cells), and the flow's
+extracted timing equals sign-off's in both modes at SS, TT and FF.
+
+3. Own checks and views
+=======================
+
+The own checks gave the figures of run D: dsp_clk skew over all sinks
+61.8 ps at SS and 43.8 ps at FF, mean insertion 334.9 ps at SS, worst
+neighbour port hold +11.0 ps (out_data at FF), strap share M6 21.8% and
+M7 14.3%, SLVT 1.2%. Each check failed on each of its bad inputs.
+
+The views that run E wrote equal the committed ones in handoff/, and the
+read-back passed at SS, TT and FF. The worst difference between a model and
+the flat block was 1.6 ps at SS, 1.2 ps at FF and 1.5 ps at TT, against a tolerance of 2 ps, on the latest
+arrival at reg_rdata[20], whose model arc leaves out the resistance of the
+wire to the pin. Every input group agreed to under 0.05 ps.
+
+4. Not checked
+==============
+
+The lock was not compared inside run E (see above). The view check measures
+the models' setup and hold with the same path search that wrote them, so it
+confirms the files as a top level reads them rather than characterizing them
+again. No chip top level has read the views.

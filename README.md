@@ -12,64 +12,85 @@ a seven-metal stack derived from the installed kit, at 1.0625 GHz.
 
 ![Routed block, 311.9 x 62.4 um core: lane 0 blue, lane 1 green, input staging and bank control orange, tap update purple, register file red, clock buffers yellow, macros grey, M7 straps red](runs/layout.png)
 
-**Status: signed off (SIGNOFF PASS) at commit 42b2eb9, run C.** The stages up to
-detailed routing were built from the files of commit 7889c5f, and the ECO
-stage, fill, GDS and hand-off views from those of 42b2eb9 (the later commit
-changes nothing before the ECO stage, and `make` finds every stage up to
-date). In `make signoff` every step passed except the command, which failed
-only because two rows of `signoff/pending` no longer matched a failure. With
-the rows removed, `signoff run signoff/stallion_eq.toml --record` on the same
-database passed all 28 of its applicable checks in both modes at SS, TT and
-FF, and its figures are in `runs/signoff.csv`. `make signoff` was then run from a
-clean checkout of commit cb68f4c in an empty build folder: it rebuilt every
-stage (the same figures at global route and in the clock check), and all six
-steps passed, the command with SIGNOFF PASS (29 checks, its figures within 2%
-of `runs/signoff.csv`). The project's own checks (stack
-comparison and GDS layers, floorplan and scan targets, clock skew and insertion,
-neighbour ports, strap share, Vt share, four-state reset, scan shift through all
-12 chains) passed on the same database, and each fails on its bad inputs. The
-RTL is frozen at commit 4603d7f (specification, section 16). The hand-off views
-(LEF abstract with 448 pins on M1 to M7, Liberty at slow, typical and fast,
-each written in a session of its own, flat SDC per mode, netlist, SPEF) are
-written from run C's final database by `make views`; no top level has read
-them yet.
-
-Known margins: hold at FF is +5.1 ps, which a top level timing this block flat
-may use up, and the IR drop at the macro band's lower edge is 2.68% against 3%.
-Figures on the register file macros rest on their typical-only Liberty view
-with a 10% derate and are estimates.
-
 ## Targets and measured results
 
 The table gives each target of the specification with the measured figure and
-the run or commit that produced it.
+the run that produced it. Run D is the flow of commit d7d5350 and later;
+release run E is `make signoff` from a clean checkout of commit 4fb7be8 in an
+empty build folder, and gave the same figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +59.6 ps at SS, hold +5.1 ps at FF, both modes, extracted | signoff, run C |
+| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +57.6 ps at SS, hold +4.6 ps at FF, both modes, extracted; the flow's own timing equals sign-off's at SS, TT and FF | signoff and `make timing`, run D |
 | Throughput | 1 vector per lane per clock | 1.0000 | bench `test=workload` |
 | Latency | at most 8 cycles, fixed | 7, spread 0 | bench, every run |
-| dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | 63.4 ps over all sinks at SS (flops 63.4 ps), 41.4 ps at FF | `make check-clock-tree`, run C |
-| dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 335.9 ps mean at SS | `make check-clock-tree`, run C |
-| Ports against neighbour clocks | no negative slack | pass at SS and FF (worst hold +12.0 ps, out_data at FF) | `make check-neighbor-ports`, run C, extracted |
-| SLVT share | at most 32% of cells | 1.2% (LVT 16.7%, RVT 82.1%) | `make check-vt-share`, run C |
-| Strap share | at most 25% of M6 and of M7 tracks | M6 21.8%, M7 14.3% | `make check-strap-share`, run C |
-| Static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.47% | signoff `ir`, run C, 70.7 mW |
-| Clock-pin slew | at most 60 ps at TT | 44.4 ps worst | signoff `clocks`, run C |
-| Outline | 5:1 from 48% starting utilization | 311.904 x 62.370 um core (231 rows x 5,776 sites), 48.0% | floorplan stage |
-| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 42,960 cells synthesized, 49,984 placed, 54.6% of core | synthesis and final stage, run C |
-| Routing | no overflow, no violation, M1 to M7 only | overflow 0, 0 router violations, DRC and LVS pass | grt stage and signoff, run C |
+| dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | 61.8 ps over all sinks at SS, 43.8 ps at FF | `make check-clock-tree`, run D |
+| dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 334.9 ps mean at SS | `make check-clock-tree`, run D |
+| Ports against neighbour clocks | no negative slack | pass at SS and FF (worst hold +11.0 ps, out_data at FF) | `make check-neighbor-ports`, run D, extracted |
+| SLVT share | at most 32% of cells | 1.2% (LVT 16.8%, RVT 82.0%) | `make check-vt-share`, run D |
+| Strap share | at most 25% of M6 and of M7 tracks | M6 21.8%, M7 14.3% | `make check-strap-share`, run D |
+| Static IR drop | at most 3% per rail | VDD 2.68%, VSS 2.46% | signoff `ir`, run D, 70.7 mW |
+| Clock-pin slew | at most 60 ps at TT | 55.1 ps worst | signoff `clocks`, run D |
+| Outline | 5:1 from 48% starting utilization, fixed at RTL freeze | die 314.064 x 64.530 um (20,266.5 um2), core 311.904 x 62.370 um (231 rows x 5,776 sites) | signoff `goals`, run D |
+| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 42,960 cells synthesized, 49,862 placed, 54.5% of core | synthesis and final stage, run D |
+| Routing | no overflow, no violation, M1 to M7 only | overflow 0, 0 router violations, DRC and LVS pass | grt stage and signoff, run D |
 | Derived stack | removals only, no shape above M7 | compare PASS, GDS layer check PASS | `make stack-compare`, gds stage |
-| Scan | 12 chains, 10 dsp, 1 tap, 1 reg | 498 or 499 flops per dsp chain, 311 tap, 355 reg; shift simulation PASS | `scan_shift_sim.py` on run C's netlist |
+| Scan | 12 chains, 10 dsp, 1 tap, 1 reg | 498 or 499 flops per dsp chain, 311 tap, 355 reg; shift simulation PASS | `make scan-shift`, run D |
 | Reset | no control output unknown after reset | PASS | `make check-reset-unknown` |
-| Bench | coverage 90%, mutants | lines 100%, branches 100%, mutants 29 of 30 and 20 of 20 | signoff, run C |
-| Power | workload | 70.7 mW (macros 32.4 mW at 2 mW each) | signoff `power`, run C |
+| Bench | coverage 90%, mutants | lines 100%, branches 100%, mutants 30 of 30 and 20 of 20 | signoff, run D |
+| Design faults | each serious review case caught | 8 of 8 faults caught by the run the review names | signoff `faults`, run E |
+| Hand-off views | read back against the block within 2 ps | worst 1.6 ps at SS, 1.2 ps at FF, 1.5 ps at TT (reg_rdata[20] latest arrival); repeat byte for byte | `make check-views`, run D |
+| Power | workload | 70.7 mW (macros 32.4 mW at 2 mW each) | signoff `power`, run D |
 
-One mutant survives: the clock-gate enable of a row's E4 register stuck at 1.
-It only clocks E4 in idle cycles, whose contents E5 never loads, so no output
-can show it. It stays listed as a miss of the bench. The flow's own timing of
-the final database reads -4.8 ps of hold where sign-off reads +5.1 ps at FF;
-sign-off's figure is the one used.
+## Status
+
+**Release 1.0 is signed off: SIGNOFF PASS with `--release`, run E, commit
+4fb7be8.** `make signoff` rebuilt every stage from a clean checkout in an
+empty build folder and passed all seven of its steps in 7,723 s (release
+record). Sign-off passed 30 checks with `--release` (lock, frozen, antenna and
+levels not applicable; the lock, which the clean checkout could not reach, was
+compared in the project folder with LOCK PASS),
+the committed views equalled the rebuilt ones, and all eight design faults
+were caught. Every figure and view equals run D's. On run D's database a
+sign-off run with `--record` passed the same 30 checks and wrote
+`runs/signoff.csv`. The RTL is frozen at commit 4603d7f (specification,
+section 16); the bench, the flow and the views changed after it, the design
+did not. The later commits change only documents and the bad-input case of
+the view check.
+
+The hand-off views are committed under `handoff/`, each marked as generated by
+`flow/views.tcl`, and sign-off's `rebuilt` check requires a clean build to
+write the same files. The table lists them.
+
+| View | File | Make target |
+|---|---|---|
+| LEF abstract on the seven-metal stack (pins on M4 and M5, M1 to M7 obstructed over the block) | `handoff/stallion_eq.lef` | `make views handoff-views` |
+| Liberty timing model at SS, TT and FF, one session each | `handoff/stallion_eq_{slow,typical,fast}.lib` | `make views handoff-views` |
+| Flat SDC of each mode | `handoff/stallion_eq_{func,shift}.sdc` | `make views handoff-views` |
+| Netlist, SPEF of each corner | `build/views/` | `make views` |
+| GDS (register file macros as empty cells) | `build/final/stallion_eq.gds` | `make gds` |
+
+The integration notes (`doc/integration.rst`) give the outline, pins, power
+grid, clocks, port timing, resets, scan, exceptions, views and the stack
+set-up for the chip team.
+
+Not checked, or resting on estimates:
+
+- The register file macros have a typical-only Liberty view with a 10% derate,
+  no power data (2 mW each is counted) and no layout in the kit, so every
+  figure that involves them is an estimate, and the GDS carries an empty macro
+  cell for the chip to fill.
+- Hold at FF is +4.6 ps with the 8 ps uncertainty in. A top level that times
+  the block flat may find a few ps less.
+- The view check compares the models with the same path measurement that
+  wrote their setup and hold values, at ideal input transition and the 4 fF
+  load of the constraints, in functional mode only, and in OpenSTA only.
+- The abstract obstructs M1 to M7 over the whole block, so routing over it
+  needs another abstract.
+- The kit's extraction rules, which sign-off and the flow use, and the
+  stack's copy renumbered for seven levels give 1% different capacitance.
+  Which of the two is right for the seven-metal stack was not settled.
+- The IR drop is static, with ideal supplies at the 32 feed points.
 
 ## Building and testing
 
@@ -84,20 +105,27 @@ judge of SIGNOFF PASS. `build/` may be a link to a cache folder.
 | `make ci` | The test command: stack comparison and its bad inputs, `signoff` on lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on the stitched placement, and the floorplan and scan check |
 | `make route` | Derived stack, synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock tree, global and detailed routing, each stage restarted only when its inputs' content changes |
 | `make eco` | The ECO stage on the routed database: repairs clock-pin slew over 60 ps at SS and setup or hold misses, or passes the database through |
-| `make final views` | Fill, final database, netlist, DEF, SPEF and GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make final timing` | Fill, final database, netlist, DEF and SPEF, then the flow's extracted timing in one session for each mode and corner |
+| `make gds views handoff-views` | GDS, the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode), and their copy into `handoff/` |
+| `make check-views check-views-bad-inputs views-repeat` | Read-back of the abstract and models against the flat block, the same check on damaged views, and a byte-for-byte repeat of the views at another thread count |
 | `make checks` | The project's own checks that `signoff` does not make: clock skew and insertion, neighbour port timing, strap share, Vt share, four-state reset simulation |
-| `make signoff` | Everything above from a clean checkout, then the full `signoff run` |
+| `make signoff` | Everything above from a clean checkout, then `signoff run --release` and every own check with its bad inputs |
 | `make bench` | The testbench on the RTL with Verilator, outside `signoff` |
+
+The stack set-up serves other blocks too: `python3 scripts/setup_stack.py --kit KIT_DIR --out OUT_DIR`
+writes the seven-metal views of a kit installation, and `python3 scripts/compare_stack.py --kit KIT_DIR --derived OUT_DIR`
+checks that they only remove layers.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` holds the register file model |
-| `tb/`, `model/`, `tests/cases/` | Testbench, Python reference model, golden vectors and bad inputs of the checks |
+| `tb/`, `model/`, `tests/cases/` | Testbench, Python reference model, golden vectors, bad inputs of the checks and the design's faults |
 | `constraints/` | `func.sdc` and `shift.sdc`, with shared environment and crossing files |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | Stack set-up and comparison, scan stitching support and the own checks |
-| `signoff/` | Sign-off configuration, the locked limits and the open items |
-| `doc/` | Specification, interface, design review |
+| `scripts/` | Stack set-up and comparison, run-time Liberty, scan stitching support, the own checks and the view check |
+| `handoff/` | Released views, generated by `flow/views.tcl` |
+| `signoff/` | Sign-off configuration with its faults and rebuilt views, and the locked limits |
+| `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table, run records, layout picture |
