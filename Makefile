@@ -125,8 +125,11 @@ grt: cts
 route: grt
 	$(call run_stage,route,flow/route.tcl $(OPENROAD_COMMON) $(GRT_DB),$(ROUTE_SETTINGS),$(OPENROAD) flow/route.tcl)
 
+# Inside a functional ECO's build the ECO's own stages write this database
+ifeq ($(ECO),)
 eco: route
 	$(call run_stage,eco,flow/eco.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON) $(ROUTE_DB) $(RCX_RULES),$(ECO_SETTINGS),$(OPENROAD) flow/eco.tcl)
+endif
 
 fill: eco
 	$(call run_stage,fill,flow/fill.tcl $(OPENROAD_COMMON) $(ECO_DB),$(FILL_SETTINGS),$(OPENROAD) flow/fill.tcl)
@@ -191,6 +194,7 @@ signoff-early: scan_stitch
 -include mk/views.mk
 include mk/checks.mk
 include mk/hold.mk
+include mk/eco1.mk
 
 # ============================================================================
 # Scan shift simulation and full sign-off

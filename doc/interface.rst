@@ -275,11 +275,14 @@ power-up reset.
 =======  =============  ======  ============  ==============================================
 Address  Name           Access  After reset   Content
 =======  =============  ======  ============  ==============================================
-0x000    ID             RO      0x5345_0102   [31:16] 0x5345, [15:8] 0x01, [7:0] LANES
-                                              (0x5345_0101 at LANES = 1)
-0x004    STATUS         RW1C    0x0000_0000   Bit 1 is the lane 1 parity error. It reads 1
-                                              while PARITY_COUNT1 is not 0. Writing 1 to bit 1
-                                              clears PARITY_COUNT1. Other bits are ignored.
+0x000    ID             RO      0x5345_0202   [31:16] 0x5345, [15:8] 0x02, [7:0] LANES
+                                              (0x5345_0201 at LANES = 1)
+0x004    STATUS         RW1C    0x0000_0000   Bit 0, TAP_BUSY, is read-only. It reads 1
+                                              while the tap readies are low and 0 while they
+                                              are high, as in section 6.4. Bit 1 is the lane 1
+                                              parity error. It reads 1 while PARITY_COUNT1 is
+                                              not 0. Writing 1 to bit 1 clears PARITY_COUNT1.
+                                              Other bits, bit 0 included, are ignored.
 0x008    CLEAR          WO      0x0000_0000   Writing 1 to bit 0 clears SAT_COUNT0, bit 1
                                               SAT_COUNT1, bit 2 SWAP_COUNT, bit 3
                                               PARITY_COUNT1. Several bits may be set in one
@@ -296,6 +299,10 @@ Address  Name           Access  After reset   Content
 
 At LANES = 1, SAT_COUNT1 reads 0 and CLEAR bit 1 is ignored. PARITY_COUNT1 and
 STATUS bit 1 stay 0, because a single lane has no parity error.
+
+The revision field ID[15:8] is 0x02 from release 1.2 on. Release 1.1 read 0x01
+there (0x5345_0102 at LANES = 2) and read 0 in STATUS bit 0. The after-reset
+value of STATUS bit 0 follows the tap readies, as in section 6.4.
 
 6.3 Counts
 ----------
@@ -317,6 +324,43 @@ each event is defined as follows:
 ACTIVE_BANK bits are synchronized bit by bit. A read accepted at least 50 ns
 after a swap completes shows the new bit, and a read accepted before the swap is
 accepted shows the old one.
+
+6.4 Tap port status
+-------------------
+
+STATUS bit 0 (TAP_BUSY) shows whether the tap port can accept a transfer. It is
+1 while tap_wr_ready and tap_swap_ready are low, that is while a swap is
+outstanding or while the tap side is in reset, and 0 while they are high. The
+readies always move together. A swap whose dsp side never answers, because
+dsp_clk is stopped, leaves TAP_BUSY at 1 until dsp_clk runs again and the swap
+completes. dsp_rst_n alone does not hold the readies low, because the swap
+receiver goes on serving swaps during that reset.
+
+The bit is taken from one tap_clk register that holds the inverted ready,
+through a two-flop synchronizer on reg_clk. A read therefore shows the state of
+the readies at some time between 50 ns and two reg_clk periods before the edge
+that accepts it. A read accepted at least 50 ns after the readies change shows
+the new value, and one accepted within 50 ns of the change shows either value. A
+ready pulse of one tap_clk cycle between back-to-back swaps may not be seen at
+all.
+
+The table below gives what each reset does to the bit.
+
+==========================  ==================================================================
+Resets asserted             TAP_BUSY
+==========================  ==================================================================
+tap_rst_n alone             Reads 1 within 50 ns of edge 3 (4) of tap_clk, when the readies
+                            fall, and for the rest of the reset. After release it reads 0
+                            once the readies have been high for 50 ns (section 8).
+reg_rst_n alone             Unchanged. The synchronizer has no reset, so the first read
+                            accepted after release (edge 3 (4) of reg_clk) already shows the
+                            state of the readies by the rule above.
+dsp_rst_n alone             Unchanged. An outstanding swap still completes and the bit
+                            returns to 0.
+All three                   Reads 1 while the tap side is in reset, as for tap_rst_n alone.
+                            The first read after release shows 1 if the readies are still low
+                            and 0 once they have been high for 50 ns.
+==========================  ==================================================================
 
 7. Requests that meet
 =====================
@@ -347,6 +391,8 @@ subcarrier's swap
 Both lanes valid with the same       Lane 0 is served, lane 1 is dropped and PARITY_COUNT1 counts 1,
 parity or the same index             as in section 4.
 Register read racing a count         Order free for events in the last 50 ns, as in section 6.3.
+Register read racing a change of     Either value within 50 ns of the change, as in section 6.4.
+the tap readies
 Register read racing a swap          ACTIVE_BANK may show the bit before or after the flip inside the
                                      window of section 6.3. SWAP_COUNT and ACTIVE_BANK of one swap may
                                      be seen in either order.

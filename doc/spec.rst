@@ -327,6 +327,12 @@ All three                   Asserted together for       As the pairs, and in add
                                                         reset.
 ==========================  ==========================  ============================================
 
+From release 1.2, STATUS bit 0 (TAP_BUSY) shows the tap readies through a
+tap_clk register and a reg_clk synchronizer that have no reset. The bit reads 1
+while tap_rst_n holds the readies low, and reg_rst_n and dsp_rst_n leave it
+unchanged. The Stallion-EQ Interface, section 6.4, gives the read rule and each
+case.
+
 The lengths follow from what each reset must clear:
 
 * dsp_rst_n reaches the valids within three edges and clears them all at one
@@ -765,15 +771,21 @@ vias.
 
 The design has full scan and clock gating. Flops are swapped to scan flops
 (SDFH) by a script and stitched by location into 12 chains, each on one clock.
-The table below gives the chains, with the flop counts of the first synthesis.
+The table below gives the chains, with the flop counts of release 1.1 and of
+release 1.2, which adds the tap busy register to chain 10 and its synchronizer to
+chain 11 (section 17).
 
-======  =======  ===================================  ========
-Chains  Clock    Flops per chain                      Measured
-======  =======  ===================================  ========
-0 to 9  dsp_clk  about 500 (4,984 dsp_clk flops)
-10      tap_clk  311
-11      reg_clk  355
-======  =======  ===================================  ========
+======  =======  ===================================  ===================================
+Chains  Clock    Flops per chain, release 1.1         Release 1.2
+======  =======  ===================================  ===================================
+0 to 9  dsp_clk  498 or 499 (4,984 dsp_clk flops)     Unchanged
+10      tap_clk  311                                  312
+11      reg_clk  355                                  357
+======  =======  ===================================  ===================================
+
+Every scan flop has only an inverting output, so a chain of odd length inverts
+from scan_in to scan_out. Chain 10 inverts in release 1.1 and does not in release
+1.2. Chain 11 inverts in both.
 
 scan_in enters at the west edge and scan_out leaves at the east edge. Scan ports
 get 40% of the 10 ns shift period each way. The two stages of each synchronizer
@@ -926,3 +938,68 @@ Commit   File                  Change and reason
 Routing, timing and the bench have called for no other change. A later RTL
 change needs a reason from a report, a review finding or a failing test, and is
 listed in this table.
+
+Release 1.2 changes the function after release as ECO 1 (section 17). The RTL of
+release 1.1 stays as it is, and the change is a patch applied to a copy.
+
+17. Release 1.2: ECO 1
+======================
+
+17.1 Change
+-----------
+
+A swap whose dsp side never answers, because dsp_clk is stopped, leaves the tap
+port blocked, and in release 1.1 the register port showed nothing of it. ECO 1
+adds STATUS bit 0 (TAP_BUSY) and raises the revision in ID[15:8] from 0x01 to
+0x02, as given in the Stallion-EQ Interface, sections 6.2 and 6.4. No other
+register changes.
+
+17.2 Logic
+----------
+
+``eq_tap_update`` gains one register on the ungated tap_clk that holds the
+inverted port ready, with no logic after it. ``eq_regs`` takes it through an
+``eq_sync`` synchronizer (``u_busy_sync``) on the ungated reg_clk into the
+STATUS read. The crossing is bounded to one dsp_clk period (0.941 ns), like every
+other crossing. A register behind ``u_port_gate`` or ``u_write_gate`` would be
+clocked only by accepted transfers, and none is accepted while a swap is
+outstanding, so all three new registers sit on ungated clocks.
+
+The change is kept as patches under ``eco/eco1``, for the RTL, the crossing
+constraint and the testbench. ``make eco1`` applies them to a copy in the build
+folder and fails if one does not apply exactly.
+
+17.3 Physical ECO
+-----------------
+
+ECO 1 is a script on release 1.1's final database, which ``make`` still rebuilds
+exactly. The stages are:
+
+=========  ====================================================================
+Stage      Work
+=========  ====================================================================
+edit       The logic patch at the inputs of ``reg_rdata`` bits 0, 8 and 9, from
+           the existing read-accept, ID and STATUS decode terms and the new
+           synchronizer output. New cells are placed in free sites next to their
+           loads with every existing cell locked. The new flops join the nearest
+           ungated leaf net of their clock and are stitched next to a scan
+           neighbour on that leaf.
+eco_route  Only the nets whose pins changed are routed again, with every other
+           net held.
+spef       Extraction in a session that writes no database.
+repair     Setup and hold repair on those parasitics, with the hold margin of
+           the ECO stage (5 ps at FF).
+eco        The nets that repair changed are routed the same way.
+fill       Fill and decap cells, as in release 1.1.
+=========  ====================================================================
+
+17.4 Sign-off
+-------------
+
+ECO 1 has its own sign-off configuration with the block's limits. Its frozen
+table starts from release 1.1's final database and keeps ports, pins, pin order,
+outline, placement and the clock tree, with the three new flops as the only new
+clock sinks. Its goals are no cell moved, at most 40 cells added and 20 removed,
+and at most 60 nets routed again (24 touched by the edit, with room for hold
+cells and for nets that the router must add). Every target of section 14 is
+measured again on the ECO database.

@@ -37,14 +37,15 @@ read_spef $spef
 # read again.
 set ::clock_tree_built 1
 sta::redirect_string_begin
-set failed [catch {read_sdc constraints/$mode.sdc} message]
+set sdc_file [file join [file dirname $::env(FUNC_SDC)] $mode.sdc]
+set failed [catch {read_sdc $sdc_file} message]
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
 if {$failed} {
   error $message
 }
 if {[regexp {not found|no valid objects} $sdc_messages]} {
-  error "constraints/$mode.sdc names objects that do not exist"
+  error "$sdc_file names objects that do not exist"
 }
 set_propagated_clock [all_clocks]
 read_spef $spef

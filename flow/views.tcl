@@ -100,7 +100,7 @@ if {$view in {func shift}} {
 
   # Written flat, so that the file stands without the port-budget procedures and the
   # environment files that the source constraints read
-  read_sdc constraints/$view.sdc
+  read_sdc [file join [file dirname $::env(FUNC_SDC)] $view.sdc]
   set_propagated_clock [all_clocks]
   set written $views_dir/${design}_$view.written.sdc
   write_sdc -no_timestamp $written

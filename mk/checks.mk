@@ -90,9 +90,12 @@ TIMING_SUMMARY ?= $(BUILD_DIR)/timing/sessions/summary.txt
 check-hold-floor:
 	$(call run_check,hold_floor,$(PYTHON) scripts/check_hold_floor.py $(TIMING_SUMMARY) --floor $(HOLD_FLOOR_PS))
 
+# An ECO's build names its patched copy of the RTL
+RESET_RTL_DIR ?= rtl
+
 check-reset-unknown:
 	$(call run_check,reset_unknown,$(PYTHON) scripts/check_reset_unknown.py --lanes $(LANES) \
-	  --work $(CHECK_DIR)/reset_unknown)
+	  --rtl $(RESET_RTL_DIR) --work $(CHECK_DIR)/reset_unknown)
 
 # ============================================================================
 # Bad inputs

@@ -51,7 +51,7 @@ export FINAL_DIR
 export TIMING_DIR           := $(BUILD_DIR)/timing/sessions
 
 timing: final
-	$(call run_stage,timing,flow/timing.sh flow/sta.tcl $(OPENROAD_COMMON) $(TYPICAL_LIBS) constraints/shift.sdc \
+	$(call run_stage,timing,flow/timing.sh flow/sta.tcl $(OPENROAD_COMMON) $(TYPICAL_LIBS) $(dir $(FUNC_SDC))shift.sdc \
 	  $(FINAL_DB) $(FINAL_SPEF),$(TIMING_SETTINGS),flow/timing.sh)
 
 # ============================================================================

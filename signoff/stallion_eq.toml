@@ -135,32 +135,8 @@ reason = "the swap index is held from before the request rises until the acknowl
 # Hand-off views
 # ============================================================================
 
-# The released views are committed under handoff/ and must equal the ones
-# that a clean build writes
-
-[[rebuilt]]
-committed = "handoff/stallion_eq.lef"
-built     = "build/views/stallion_eq.lef"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_slow.lib"
-built     = "build/views/stallion_eq_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_fast.lib"
-built     = "build/views/stallion_eq_fast.lib"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_typical.lib"
-built     = "build/views/stallion_eq_typical.lib"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_func.sdc"
-built     = "build/views/stallion_eq_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_shift.sdc"
-built     = "build/views/stallion_eq_shift.sdc"
+# handoff/ holds the views of the latest release, which the configuration of
+# that release compares. Release 1.1's views stay in its own commit.
 
 # ============================================================================
 # Faults

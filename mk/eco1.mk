@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# eco1.mk
+# ECO 1 on the database of release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1 eco1-mutants eco1-mutants-bad-input eco1-sources eco1-signoff eco1-function eco1-checks eco1-floorplan eco1-scan eco1-views-check
+
+ECO1_PATCHES     := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_CONFIG      := signoff/$(DESIGN)_eco1.toml
+
+# ============================================================================
+# Stages inside the ECO's build folder
+# ============================================================================
+
+ifeq ($(ECO),eco1)
+
+ECO1_SOURCES     := scripts/eco_sources.sh $(ECO1_PATCHES) $(wildcard rtl/*.sv rtl/macro/*.sv tb/*.sv tb/*.sh \
+                    tb/cells/*.sv model/*.py constraints/*.sdc) design.json
+EDIT_DB          := $(BUILD_DIR)/edit/$(DESIGN).odb
+FIRST_ROUTE_DB   := $(BUILD_DIR)/eco_route/$(DESIGN).odb
+ECO1_SPEF        := $(BUILD_DIR)/spef/$(DESIGN).spef
+REPAIR_DB        := $(BUILD_DIR)/repair/$(DESIGN).odb
+ECO_ROUTE_FILES  := flow/eco_route.tcl $(wildcard scripts/eco_route_*.py)
+
+# Release 1.1's checks read the patched constraints and RTL
+CHECK_ENV        += SDC=$(FUNC_SDC)
+RESET_RTL_DIR    := $(BUILD_DIR)/src/rtl
+
+# The patched copy that the flow, the bench and sign-off read
+sources:
+	$(call run_stage,sources,$(ECO1_SOURCES),,scripts/eco_sources.sh eco/eco1 $(BUILD_DIR)/src)
+
+# Logic patch, placement of the new cells, clock pins and scan chains
+edit: sources
+	$(call run_stage,edit,flow/eco1_edit.tcl flow/clock_leaves.tcl $(OPENROAD_COMMON) $(RELEASE_DB) \
+	  $(RELEASE_CHAINS),$(OPENROAD_SETTINGS),$(OPENROAD) flow/eco1_edit.tcl)
+
+# Only the touched nets, and those the router has to add, are routed
+eco_route: edit
+	$(call run_stage,eco_route,$(ECO_ROUTE_FILES) $(OPENROAD_COMMON) $(EDIT_DB) $(BUILD_DIR)/edit/touched_nets.txt, \
+	  $(ROUTE_SETTINGS) GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER, \
+	  env ECO_INPUT_DB=$(EDIT_DB) ECO_TOUCHED_NETS=$(BUILD_DIR)/edit/touched_nets.txt \
+	  ECO_OUTPUT_DIR=$(BUILD_DIR)/eco_route $(OPENROAD) flow/eco_route.tcl)
+
+# Parasitics in a session that writes no database
+spef: eco_route
+	$(call run_stage,spef,flow/eco1_extract.tcl $(OPENROAD_COMMON) $(FIRST_ROUTE_DB) $(RCX_RULES),$(OPENROAD_SETTINGS) \
+	  RCX_RULES,env ECO_INPUT_DB=$(FIRST_ROUTE_DB) ECO_SPEF=$(ECO1_SPEF) $(OPENROAD) flow/eco1_extract.tcl)
+
+repair: spef
+	$(call run_stage,repair,flow/eco1_repair.tcl $(OPENROAD_COMMON) $(FIRST_ROUTE_DB) $(ECO1_SPEF), \
+	  $(OPENROAD_SETTINGS) ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS HOLD_DELAY_CELLS, \
+	  env ECO_INPUT_DB=$(FIRST_ROUTE_DB) ECO_SPEF=$(ECO1_SPEF) ECO_OUTPUT_DIR=$(BUILD_DIR)/repair \
+	  $(OPENROAD) flow/eco1_repair.tcl)
+
+# The nets that repair changed are routed the same way. With none, the
+# database passes through.
+ECO1_REROUTE = ( if [ -s $(BUILD_DIR)/repair/touched_nets.txt ]; then \
+	         env ECO_INPUT_DB=$(REPAIR_DB) ECO_TOUCHED_NETS=$(BUILD_DIR)/repair/touched_nets.txt \
+	         ECO_OUTPUT_DIR=$(BUILD_DIR)/eco $(OPENROAD) flow/eco_route.tcl; \
+	       else \
+	         echo "ECO 1: repair changed nothing, the routed database passes through"; \
+	         cp $(REPAIR_DB) $(BUILD_DIR)/eco/$(DESIGN).odb; \
+	       fi )
+
+eco: repair
+	$(call run_stage,eco,$(ECO_ROUTE_FILES) $(OPENROAD_COMMON) $(REPAIR_DB) $(BUILD_DIR)/repair/touched_nets.txt, \
+	  $(ROUTE_SETTINGS) GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER,$(ECO1_REROUTE))
+
+# ============================================================================
+# Targets from the repository root
+# ============================================================================
+
+else
+
+ECO1_DIR         := $(BUILD_DIR)/eco1
+ECO1_MAKE         = $(MAKE) --no-print-directory ECO=eco1 BUILD_DIR=$(ECO1_DIR) STACK_DIR=$(STACK_DIR) \
+                    SEQ_LIB_DIR=$(SEQ_LIB_DIR) FUNC_SDC=$(ECO1_DIR)/src/constraints/func.sdc \
+                    RELEASE_DB=$(BUILD_DIR)/final/$(DESIGN).odb RELEASE_CHAINS=$(CHAINS_FILE) \
+                    CHAINS_FILE=$(ECO1_DIR)/edit/scan_chains.txt
+
+eco1-sources:
+	$(ECO1_MAKE) sources
+
+# Release 1.1's database first, then the ECO's stages, views and reports
+eco1: final
+	$(ECO1_MAKE) fill final timing gds views
+
+eco1-function: eco1-sources
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(ECO1_DIR)/signoff_function
+
+# Hand mutants of the ECO lines, each to be caught by the patched bench, and
+# a set with a mutant that changes nothing, which must fail
+eco1-mutants: eco1-sources
+	scripts/eco_mutants.sh tests/cases/eco1_mutants
+
+eco1-mutants-bad-input: eco1-sources
+	if WORK=$(ECO1_DIR)/mutants_bad scripts/eco_mutants.sh tests/cases/eco1_mutants/bad \
+	  > $(ECO1_DIR)/mutants_bad.log 2>&1; then cat $(ECO1_DIR)/mutants_bad.log; exit 1; fi
+	grep -q "busy_logical_not" $(ECO1_DIR)/mutants_bad.log
+
+eco1-signoff: eco1
+	signoff run $(ECO1_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO1_DIR)/signoff_full
+
+# Release 1.1's own checks, on the ECO database and its patched sources
+eco1-checks: eco1
+	$(ECO1_MAKE) checks
+
+eco1-floorplan: eco1
+	PLACED_DB=$(ECO1_DIR)/final/$(DESIGN).odb SCAN_CHAINS=$(ECO1_DIR)/edit/scan_chains.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+eco1-views-check: eco1
+	$(ECO1_MAKE) check-views
+
+eco1-scan: eco1
+	$(ECO1_MAKE) scan-shift
+
+endif
