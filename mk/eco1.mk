@@ -3,7 +3,7 @@
 # ECO 1 on the database of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: eco1 eco1-mutants eco1-mutants-bad-input eco1-sources eco1-signoff eco1-function eco1-checks eco1-floorplan eco1-scan eco1-views-check
+.PHONY: eco1 eco1-edit eco1-mutants eco1-mutants-bad-input eco1-sources eco1-signoff eco1-function eco1-checks eco1-floorplan eco1-scan eco1-views-check eco1-handoff eco1-wires eco1-wires-bad-inputs eco1-timing-table
 
 ECO1_PATCHES     := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_CONFIG      := signoff/$(DESIGN)_eco1.toml
@@ -20,7 +20,7 @@ EDIT_DB          := $(BUILD_DIR)/edit/$(DESIGN).odb
 FIRST_ROUTE_DB   := $(BUILD_DIR)/eco_route/$(DESIGN).odb
 ECO1_SPEF        := $(BUILD_DIR)/spef/$(DESIGN).spef
 REPAIR_DB        := $(BUILD_DIR)/repair/$(DESIGN).odb
-ECO_ROUTE_FILES  := flow/eco_route.tcl $(wildcard scripts/eco_route_*.py)
+ECO_ROUTE_FILES  := flow/eco_route.tcl scripts/eco_route_scratch.tcl scripts/eco_wires.tcl
 
 # Release 1.1's checks read the patched constraints and RTL
 CHECK_ENV        += SDC=$(FUNC_SDC)
@@ -82,6 +82,9 @@ ECO1_MAKE         = $(MAKE) --no-print-directory ECO=eco1 BUILD_DIR=$(ECO1_DIR) 
 eco1-sources:
 	$(ECO1_MAKE) sources
 
+eco1-edit:
+	$(ECO1_MAKE) edit
+
 # Release 1.1's database first, then the ECO's stages, views and reports
 eco1: final
 	$(ECO1_MAKE) fill final timing gds views
@@ -108,8 +111,30 @@ eco1-checks: eco1
 	$(ECO1_MAKE) checks
 
 eco1-floorplan: eco1
-	PLACED_DB=$(ECO1_DIR)/final/$(DESIGN).odb SCAN_CHAINS=$(ECO1_DIR)/edit/scan_chains.txt \
+	PLACED_DB=$(ECO1_DIR)/eco/$(DESIGN).odb SCAN_CHAINS=$(ECO1_DIR)/edit/scan_chains.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Every net whose wires differ from release 1.1's is one that an ECO route
+# listed, and the comparison must fail on damaged copies
+eco1-wires: eco1
+	@mkdir -p $(ECO1_DIR)/wires
+	cat $(ECO1_DIR)/eco_route/rerouted_nets.txt $(wildcard $(ECO1_DIR)/eco/rerouted_nets.txt) \
+	  | cut -d' ' -f1 > $(ECO1_DIR)/wires/allowed.txt
+	$(PYTHON_EXE) scripts/compare_wires.py $(BUILD_DIR)/final/$(DESIGN).odb $(ECO1_DIR)/final/$(DESIGN).odb \
+	  --allow $(ECO1_DIR)/wires/allowed.txt
+
+eco1-wires-bad-inputs: eco1
+	WORK_DIR=$(ECO1_DIR)/wires/bad_inputs tests/cases/eco/run_bad_inputs.sh $(BUILD_DIR)/final/$(DESIGN).odb \
+	  $(ECO1_DIR)/eco_route
+
+# Worst setup at SS and hold at FF per clock and mode, before and after
+eco1-timing-table: eco1
+	scripts/eco_timing_table.sh $(BUILD_DIR)/final constraints $(ECO1_DIR)/final $(ECO1_DIR)/src/constraints \
+	  $(ECO1_DIR)/timing_table | tee $(ECO1_DIR)/timing_table.txt
+
+# The views of the latest release are the ones committed under handoff/
+eco1-handoff: eco1
+	$(ECO1_MAKE) handoff-views
 
 eco1-views-check: eco1
 	$(ECO1_MAKE) check-views

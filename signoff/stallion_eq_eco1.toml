@@ -8,7 +8,7 @@ design = "build/eco1/src/design.json"
 patience = 4
 
 [files]
-synth = "build/eco1/netlist/stallion_eq.v"
+synth = "build/eco1/edit/stallion_eq.v"
 odb   = "build/eco1/final/stallion_eq.odb"
 gds   = "build/eco1/final/stallion_eq.gds"
 
@@ -208,3 +208,28 @@ built     = "build/eco1/views/stallion_eq_shift.sdc"
 # ============================================================================
 # Faults
 # ============================================================================
+
+# Each patch brings back one case of the ECO's plan review
+[[fault]]
+name  = "eco1_busy_unsynchronized"
+patch = "tests/cases/faults/eco1_busy_unsynchronized.patch"
+build = "sh tests/cases/faults/eco1_build_netlist.sh"
+fails = "crossings:synchroniser/u_tap_update.tap_busy*"
+
+[[fault]]
+name  = "eco1_busy_gated_clock"
+patch = "tests/cases/faults/eco1_busy_gated_clock.patch"
+build = "sh scripts/eco_sources.sh eco/eco1 build/eco1/src"
+fails = "bench:run/test=tap_busy"
+
+# The physical form of the same case: the edit stage runs again on release
+# 1.1's database and gives the ECO netlist a gated clock pin
+[[fault]]
+name  = "eco1_busy_gated_leaf"
+patch = "tests/cases/faults/eco1_busy_gated_leaf.patch"
+build = "make eco1-edit"
+needs = ["build/final/stallion_eq.odb", "build/scan_stitch/scan_chains.txt",
+         "build/libs/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/libs/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+         "build/libs/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib", "build/libs/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
+         "build/libs/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib", "build/libs/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib"]
+fails = "gatesim"
