@@ -207,16 +207,22 @@ scan-bad-inputs: final
 	python3 tests/cases/scan/run_bad_inputs.py $(BUILD_DIR)/final/$(DESIGN).v $(CHAINS_FILE)
 
 # Every step runs; the verdict of the command and of each own check is kept
+# Release 1.1's database and ECO 1 on it, each with its own configuration
 signoff:
 	scripts/ci_steps.sh \
-	  build "$(MAKE) fill final timing gds views" \
+	  build "$(MAKE) fill final timing gds views eco1" \
 	  command "signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full" \
+	  eco1_command "signoff run $(ECO1_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/eco1/signoff_full" \
 	  stack "$(MAKE) stack-compare stack-bad-inputs" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs" \
 	  checks "$(MAKE) checks check-bad-inputs" \
 	  views "$(MAKE) check-views check-views-bad-inputs views-repeat" \
 	  scan "$(MAKE) scan-shift scan-bad-inputs" \
-	  records "$(MAKE) hold-record hold-margins scan-links power-groups hold-record-bad-input hold-margins-bad-input records-bad-inputs"
+	  records "$(MAKE) hold-record hold-margins scan-links power-groups hold-record-bad-input hold-margins-bad-input records-bad-inputs" \
+	  eco1_checks "$(MAKE) eco1-checks eco1-floorplan eco1-wires eco1-wires-bad-inputs eco1-timing-table" \
+	  eco1_views "$(MAKE) eco1-views-check" \
+	  eco1_scan "$(MAKE) eco1-scan" \
+	  eco1_mutants "$(MAKE) eco1-mutants eco1-mutants-bad-input"
 
 # ============================================================================
 # Continuous integration
@@ -231,6 +237,7 @@ ci:
 	scripts/ci_steps.sh \
 	  stack "$(MAKE) stack-compare stack-bad-inputs" \
 	  function "$(MAKE) signoff-function" \
+	  eco1_function "$(MAKE) eco1-function" \
 	  flow "$(MAKE) flow-ci" \
 	  early "$(MAKE) signoff-early" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs"

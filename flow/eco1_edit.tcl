@@ -416,6 +416,12 @@ foreach net [lsort [lmap net $touched {$net getName}]] {
 }
 close $touched_file
 
+set added_file [open $output_dir/added_cells.txt w]
+foreach inst $added {
+  puts $added_file [$inst getName]
+}
+close $added_file
+
 set counts {}
 foreach inst $added {
   dict incr counts [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]

@@ -3,7 +3,9 @@
 # ECO 1 on the database of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: eco1 eco1-edit eco1-mutants eco1-mutants-bad-input eco1-sources eco1-signoff eco1-function eco1-checks eco1-floorplan eco1-scan eco1-views-check eco1-handoff eco1-wires eco1-wires-bad-inputs eco1-timing-table
+.PHONY: eco1 eco1-edit eco1-sources eco1-function eco1-mutants eco1-mutants-bad-input eco1-signoff \
+        eco1-checks eco1-floorplan eco1-scan eco1-views-check eco1-handoff eco1-wires eco1-wires-bad-inputs \
+        eco1-timing-table eco1-picture
 
 ECO1_PATCHES     := $(sort $(wildcard eco/eco1/*.patch))
 ECO1_CONFIG      := signoff/$(DESIGN)_eco1.toml
@@ -126,6 +128,13 @@ eco1-wires: eco1
 eco1-wires-bad-inputs: eco1
 	WORK_DIR=$(ECO1_DIR)/wires/bad_inputs tests/cases/eco/run_bad_inputs.sh $(BUILD_DIR)/final/$(DESIGN).odb \
 	  $(ECO1_DIR)/eco_route
+
+# Picture of the new cells and rerouted wires over release 1.1's layout
+eco1-picture: eco1-wires
+	DB=$(ECO1_DIR)/final/$(DESIGN).odb BOXES=$(ECO1_DIR)/final/eco_boxes.txt \
+	  ADDED_CELLS=$(ECO1_DIR)/edit/added_cells.txt REROUTED_NETS=$(ECO1_DIR)/wires/allowed.txt \
+	  $(OPENROAD) scripts/eco_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO1_DIR)/final/eco_boxes.txt runs/eco1_layout.png
 
 # Worst setup at SS and hold at FF per clock and mode, before and after
 eco1-timing-table: eco1

@@ -23,6 +23,8 @@ COLOURS = {
     "hold": 0x20c0c0,
     "other": 0xa0a0a0,
     "strap": 0xff0000,
+    "eco_wire": 0xff00ff,
+    "eco": 0x000000,
 }
 
 
