@@ -220,3 +220,46 @@ H5   serious   A three-attempt exception read across     The exception covers on
                                                          handoff/ and the README stay at 1.0.                                      met (README).
 ===  ========  ========================================  ========================================  ==============================  ====================
 
+
+4. Release 1.2 plan review
+==========================
+
+The plan of release 1.2 (ECO 1: a tap-port busy bit in STATUS and the ID
+revision, made as a functional ECO on release 1.1's routed database) was read
+once against release 1.1's files, with the patched register file synthesized
+alone to size its read cones. The table below gives its findings, with the run
+or check that covers each and its figure.
+
+===  ========  ========================================  ========================================  ==============================  ====================
+#    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
+===  ========  ========================================  ========================================  ==============================  ====================
+E1   serious   reg_rdata bits 0, 8 and 9 read the        The patch is made at the three flop       Sign-off rtl and equiv on the   Fixed in run M. 11
+               Gray-to-binary chains and base            inputs from the existing read-accept,     ECO configuration; frozen       cells added, 24
+               subtractors of all four counts. Copying   ID and STATUS decode nets and the         figure cells_added              touched nets; rtl
+               their whole fan-in cones adds about 273   synchronizer output.                                                      and equiv pass.
+               cells and loads on about 127 existing
+               nets.
+E2   serious   The detailed router rips up neighbours    Every untouched net is held as special    Frozen figure nets_rerouted;    Fixed in run M. 28
+               and clock trunks on a routed database     wires in a scratch session from the DEF,  the project's wire comparison   nets routed again
+               whatever their wire type, so a bound of   the touched nets are routed there and     with release 1.1; routing, DRC  (24 touched, 4 held
+               touched nets plus DRT-1231 additions      their wires rebuilt in the database.      and LVS                         nets on new pins), 0
+               would fail.                                                                                                         violations, every
+                                                                                                                                   other net unchanged.
+E3   serious   Extraction in the session that writes     Repair reads a SPEF extracted in a        Sign-off routing, DRC and LVS   Fixed in run M.
+               the ECO database drops the router's       session of its own, and no session that   on the ECO database             Routing, DRC and LVS
+               patch wires, so the written database      writes the database extracts.                                             pass.
+               carries stripped wires.
+E4   minor     dsp_rst_n alone does not block the tap    The motivating case is a stopped          test=tap_busy                   Fixed. Four stops of
+               port, so a test expecting TAP_BUSY to     dsp_clk.                                                                  dsp_clk, TAP_BUSY
+               stay 1 through it would fail.                                                                                       read 1 five times in
+                                                                                                                                   each.
+E5   minor     143 of the 311 tap_clk flops sit behind   All three new flops join an ungated       test=tap_busy; faults           Fixed in run M. Both
+               u_port_gate or u_write_gate. A busy       leaf of their clock and an ungated scan   eco1_busy_gated_clock and       faults caught.
+               register there is clocked only by         neighbour.                                eco1_busy_gated_leaf; frozen
+               transfers, so the bit reads 0 through a                                             clock_tree except list
+               stuck swap.
+E6   minor     Release 1.1's configuration compares      handoff/ holds release 1.2's views,       Sign-off rebuilt on the ECO     Fixed. The ECO's
+               handoff/ with its own views, while        compared by the ECO configuration, and    configuration                   views are committed
+               release 1.2 hands off the ECO's views,    the two configurations build into their                                   and compared (6 of
+               and both releases wrote build/views.      own folders.                                                              6).
+===  ========  ========================================  ========================================  ==============================  ====================

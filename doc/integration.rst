@@ -16,19 +16,57 @@ Stallion-EQ Interface gives the ports, protocols and registers.
 
 The block is one flat level, ``stallion_eq``, built on ASAP7 with a seven-metal
 stack derived from the kit, at dsp_clk 1.0625 GHz (0.941 ns). It contains
-16 ``fakeregfile_64x64`` register file macros and 46,740 placed standard cells
-with 6,613.4 um2 of cell area, not counting taps, fill and decaps. Coordinates
+16 ``fakeregfile_64x64`` register file macros and 46,751 placed standard cells
+with 6,615.1 um2 of cell area, not counting taps, fill and decaps. Coordinates
 are in um from the die origin at the south-west corner.
 
-These notes describe release 1.1. Its figures come from run J (release 1.1),
-the flow of commit e20d42e, unless another run is named, and the released views
-of section 9 are written from run J's final database. Sign-off passed run J's
-database with every applicable check, and release run L, ``make signoff``
-from a clean checkout of commit 9d2b5c9, gave the same final database, views
-and figures with SIGNOFF PASS under ``--release``. Release 1.0
-was run D (release 1.0), the flow of commit d7d5350, which release run E
-reproduced exactly from a clean checkout. Run D's figures are kept where the
-two releases are compared.
+These notes describe release 1.2, which is release 1.1 with ECO 1 applied to
+its final database. Figures come from run M, ``make eco1`` at commit 7c8105f,
+unless another run is named, and the released views of section 9 are written
+from run M's final database. Release run N, ``make signoff`` from a clean
+checkout of commit COMMIT_N, rebuilt release 1.1's database and ECO 1 on it and
+gave SIGNOFF PASS under ``--release`` for both. Release 1.1 was run J, the flow
+of commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was run D,
+the flow of commit d7d5350 (release run E). Figures of the earlier releases
+are kept where releases are compared.
+
+1.1 Release 1.2
+---------------
+
+ECO 1 changes the register map and adds three flops. Everything else of
+release 1.1, the outline, pins, placement and clock tree included, is kept,
+and sign-off's frozen check confirms it against release 1.1's database. The
+changes are:
+
+* STATUS (0x004) bit 0, TAP_BUSY, reads 1 while the tap readies are low, and
+  ID[15:8] reads 0x02 (ID 0x5345_0202). The Stallion-EQ Interface, sections
+  6.2 and 6.4, gives the register and its read rule. Software that checks the
+  ID for release 1.1's 0x5345_0102 must accept the new revision.
+* The bit crosses from one tap_clk register through a two-flop synchronizer on
+  reg_clk, bounded to 941 ps like the other crossings, which adds two timing
+  exceptions (section 8).
+* Chain 10 has 312 flops and chain 11 357 (section 7.2). Chain 10 no longer
+  inverts from scan_in[10] to scan_out[10], so test patterns of release 1.1
+  must be generated again.
+* 11 cells were added and 28 nets routed again. No hold cell was needed.
+
+The table below compares the main figures of release 1.1 and release 1.2.
+
+=================================  ==========================  ==========================
+Figure                             Run J (release 1.1)         Run M (release 1.2)
+=================================  ==========================  ==========================
+Placed standard cells              46,740                      46,751
+Standard cell area                 6,613.4 um2                 6,615.1 um2
+Setup at SS, func                  +82.4 ps                    +82.3 ps
+Hold at FF                         +8.2 ps                     +8.2 ps
+Tap busy crossing at SS            n/a                         224.2 ps of 941 ps
+dsp_clk skew over all sinks, SS    65.0 ps                     65.0 ps
+Total power, TT                    69.8 mW                     69.8 mW
+Static IR drop, VDD                2.64%                       2.64%
+=================================  ==========================  ==========================
+
+1.2 Release 1.1
+---------------
 
 Release 1.1 keeps the RTL, constraints, timing exceptions and the members and
 lengths of the scan chains. The outline, pin positions, macro placement and
@@ -523,17 +561,21 @@ ends it. Within a chain the flops are grouped by the clock gate that drives
 them, and the ungated flops form one group of their own. The groups follow one
 another from the west edge to the east edge, and the two stages of a
 synchronizer stay next to each other, first stage ahead. Release 1.0 had the
-same flops in each chain in another order. The order of run J is in
-``scan_stitch/scan_chains.txt`` in the build folder. The table below gives the
-chains.
+same flops in each chain in another order. ECO 1 inserted its busy register
+into chain 10 after a flop on the same tap_clk leaf and its two synchronizer
+stages into chain 11 after ``u_regs.reg_rdata[0]_reg``. The order of run M is
+in ``eco1/edit/scan_chains.txt`` in the build folder. The table below gives the
+chains. Every scan flop drives the chain from its inverting output, so a chain
+of odd length inverts from scan_in to scan_out.
 
-======  =======  ==========================================
-Chains  Clock    Flops per chain
-======  =======  ==========================================
-0 to 9  dsp_clk  498 or 499 (4,984 in all)
-10      tap_clk  311
-11      reg_clk  355
-======  =======  ==========================================
+======  =======  ==========================  ===========================
+Chains  Clock    Flops per chain             scan_out against scan_in
+======  =======  ==========================  ===========================
+0 to 9  dsp_clk  498 or 499 (4,984 in all)   Inverted where odd
+10      tap_clk  312 (311 in release 1.1)    Not inverted (inverted in
+                                             release 1.1)
+11      reg_clk  357 (355 in release 1.1)    Inverted
+======  =======  ==========================  ===========================
 
 In shift mode scan_en and test_mode are high, the three resets are held high by
 the tester, and all three clocks run at 10 ns. test_mode bypasses the reset
@@ -543,18 +585,19 @@ the tap store is neither read nor written during shift. Capture cycles can
 still write it and shifting scrambles the active banks, so the power-up reset
 and a reload of all 64 matrices must follow scan test.
 
-A shift simulation of run J's final netlist passed through all 12 chains with
-no error, and sign-off read +256.7 ps of setup at SS and +8.2 ps of hold at FF
+A shift simulation of run M's final netlist passed through all 12 chains with
+no error, and sign-off read +257.6 ps of setup at SS and +8.2 ps of hold at FF
 in shift mode.
 
 8. Timing exceptions
 ====================
 
-Sign-off counts 13 exceptions, covering 1,054 endpoints over both modes: the
-eight crossing bounds of the shared crossings constraints, which both modes
-read, and five case-analysis commands. Endpoint counts are those of sign-off's
-constraint audit at SS on run J, and equal run D's. The table below gives each
-exception.
+Sign-off counts 15 exceptions, covering 1,058 endpoints over both modes: the
+ten crossing bounds of the shared crossings constraints, which both modes
+read, and five case-analysis commands. Release 1.1 had 13, covering 1,054
+endpoints, without the two of the tap busy crossing (9 and 10). Endpoint counts
+are those of sign-off's constraint audit at SS on run M. The table below gives
+each exception.
 
 ===  =========================================  ====  =====  ==============================================
 #    Exception                                  func  shift  Reason
@@ -578,17 +621,21 @@ exception.
                                                              reg_clk synchronizers.
 8    ``set_false_path -hold``, dsp_clk to       128   128    As 7.
      reg_clk
-9    ``set_case_analysis 0`` on scan_en         0     n/a    Test controls are low in func mode.
-10   ``set_case_analysis 0`` on test_mode       0     n/a    As 9.
-11   ``set_case_analysis 1`` on scan_en         n/a   0      Shift enables every scan mux.
-12   ``set_case_analysis 1`` on test_mode       n/a   0      Shift bypasses the reset synchronizers.
-13   ``set_case_analysis 1`` on the three       n/a   0      The tester holds every reset inactive while
+9    ``set_max_delay 941``, tap_clk to reg_clk  1     1      Tap busy level into its reg_clk synchronizer
+                                                             (release 1.2).
+10   ``set_false_path -hold``, tap_clk to       1     1      As 9.
+     reg_clk
+11   ``set_case_analysis 0`` on scan_en         0     n/a    Test controls are low in func mode.
+12   ``set_case_analysis 0`` on test_mode       0     n/a    As 11.
+13   ``set_case_analysis 1`` on scan_en         n/a   0      Shift enables every scan mux.
+14   ``set_case_analysis 1`` on test_mode       n/a   0      Shift bypasses the reset synchronizers.
+15   ``set_case_analysis 1`` on the three       n/a   0      The tester holds every reset inactive while
      resets                                                  shifting. With the synchronizers bypassed,
                                                              the reset pins would otherwise reach the tap
                                                              readies combinationally.
 ===  =========================================  ====  =====  ==============================================
 
-The endpoints add up to 538 in func mode and 516 in shift mode. The case
+The endpoints add up to 540 in func mode and 518 in shift mode. The case
 analysis sets constants and excepts no endpoint. Every bound is 0.941 ns, and
 no false path or multicycle path is declared for setup.
 

@@ -1003,3 +1003,33 @@ clock sinks. Its goals are no cell moved, at most 40 cells added and 20 removed,
 and at most 60 nets routed again (24 touched by the edit, with room for hold
 cells and for nets that the router must add). Every target of section 14 is
 measured again on the ECO database.
+
+17.5 Verification
+-----------------
+
+The testbench of release 1.1 stays as it is, and ECO 1's bench is a patch on
+it. Its two new runs, and the rule that every STATUS read of every run is
+checked against, are given in the table below.
+
+=======================  ==================================================================
+Run                      Content
+=======================  ==================================================================
+test=tap_busy            STATUS reads around 16 swaps under traffic, some back to back.
+                         Four swaps with dsp_clk stopped, before the swap or inside the
+                         handshake, with TAP_BUSY read as 1 five times over about 0.5 us
+                         and the ID, unmapped addresses and every count read during the
+                         stop. dsp_clk then runs again, the swap completes and the bit
+                         returns to 0. A write of 1 to bit 0 is ignored, bit 1 still
+                         clears PARITY_COUNT1, and ID reads 0x5345_0202.
+test=tap_busy_resets     tap_rst_n alone and reg_rst_n alone in the middle of swaps, with
+                         a read in the first cycle that the port accepts after release, and
+                         all three resets in three release orders.
+Every run                A STATUS read may show any level of the readies between 50 ns and
+                         two reg_clk periods before the edge that accepts it, and exactly
+                         that level when the readies did not change in that span.
+=======================  ==================================================================
+
+Twelve hand mutants of the ECO lines (``tests/cases/eco1_mutants``) are each
+caught by the patched bench, and the ECO configuration plants three faults: the
+bit read without the synchronizer, the busy register behind ``u_port_gate`` and
+the busy register on a gated clock leaf.

@@ -56,7 +56,15 @@ K       7c1c04a     Clean rebuild by make  +82.4    0      +8.2    0         0  
 L       9d2b5c9     Clean rebuild by make  +82.4    0      +8.2    0         0      10,439     46,740
                     signoff, release 1.1
                     (PASS)
+M       7c8105f     ECO 1 on run L's       +82.3    0      +8.2    n/a       0      n/a        46,751
+                    database: edit, held-
+                    net route (28 nets),
+                    no repair, filled,
+                    signed off
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
+
+Run M has no global route stage, so its area column is empty: ECO 1 added 11
+cells and 1.7 um2 of cell area to run L's database (ECO 1 record).
 
 Run records:
 

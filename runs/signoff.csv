@@ -17,3 +17,21 @@ stallion_eq,setup_slack_ns,0.082427
 stallion_eq,synth_cells,42960
 stallion_eq,timed_endpoints,25618
 stallion_eq,wire_length_um,235255
+stallion_eq_eco1,bench_latency_cycles,7
+stallion_eq_eco1,bench_vectors_per_lane_clock,1
+stallion_eq_eco1,bench_workload_end_ns,5709.2
+stallion_eq_eco1,bench_workload_start_ns,2887.1
+stallion_eq_eco1,cell_area_um2,6615.14
+stallion_eq_eco1,core_area_um2,19453.5
+stallion_eq_eco1,die_area_um2,20266.5
+stallion_eq_eco1,excepted_endpoints,1058
+stallion_eq_eco1,exceptions,15
+stallion_eq_eco1,hold_slack_ns,0.008153
+stallion_eq_eco1,latency_spread_cycles,0
+stallion_eq_eco1,max_delays_ns,0.941
+stallion_eq_eco1,period_ns,0.941
+stallion_eq_eco1,power_mw,69.8268
+stallion_eq_eco1,setup_slack_ns,0.082284
+stallion_eq_eco1,synth_cells,46751
+stallion_eq_eco1,timed_endpoints,25630
+stallion_eq_eco1,wire_length_um,235482

@@ -6,10 +6,18 @@
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
-# Scan output of reg_rdata[0]: a neighbour of the edit that the route must hold
-set net [$block findNet _35099_]
+# The first routed signal net that the ECO route did not list, so one that
+# it had to hold
+set stream [open $::env(REROUTED_NETS)]
+set rerouted [lmap line [split [string trim [read $stream]] \n] {lindex $line 0}]
+close $stream
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $rerouted [$net getName]] < 0} {
+    break
+  }
+}
 odb::dbWire_destroy [$net getWire]
-puts "removed the wire of _35099_"
+puts "removed the wire of [$net getName]"
 
 set vdd [$block findNet VDD]
 set swire [lindex [$vdd getSWires] 0]
