@@ -237,7 +237,7 @@ ci:
 	scripts/ci_steps.sh \
 	  stack "$(MAKE) stack-compare stack-bad-inputs" \
 	  function "$(MAKE) signoff-function" \
-	  eco1_function "$(MAKE) eco1-function" \
+	  eco1_function "$(MAKE) eco1-function eco1-sources-bad-input" \
 	  flow "$(MAKE) flow-ci" \
 	  early "$(MAKE) signoff-early" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs"

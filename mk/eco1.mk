@@ -3,7 +3,7 @@
 # ECO 1 on the database of release 1.1
 # ----------------------------------------------------------------------------
 
-.PHONY: eco1 eco1-edit eco1-sources eco1-function eco1-mutants eco1-mutants-bad-input eco1-signoff \
+.PHONY: eco1 eco1-edit eco1-sources eco1-sources-bad-input eco1-function eco1-mutants eco1-mutants-bad-input eco1-signoff \
         eco1-checks eco1-floorplan eco1-scan eco1-views-check eco1-handoff eco1-wires eco1-wires-bad-inputs \
         eco1-timing-table eco1-picture
 
@@ -83,6 +83,14 @@ ECO1_MAKE         = $(MAKE) --no-print-directory ECO=eco1 BUILD_DIR=$(ECO1_DIR) 
 
 eco1-sources:
 	$(ECO1_MAKE) sources
+
+# A patch whose context no longer matches the sources must stop the copy
+eco1-sources-bad-input:
+	rm -rf $(ECO1_DIR)/stale && mkdir -p $(ECO1_DIR)/stale/patches
+	cp $(ECO1_PATCHES) tests/cases/eco/stale_context.patch $(ECO1_DIR)/stale/patches/
+	if scripts/eco_sources.sh $(ECO1_DIR)/stale/patches $(ECO1_DIR)/stale/src > $(ECO1_DIR)/stale/sources.log 2>&1; then \
+	  cat $(ECO1_DIR)/stale/sources.log; exit 1; fi
+	grep -q "stale_context.patch does not apply" $(ECO1_DIR)/stale/sources.log
 
 eco1-edit:
 	$(ECO1_MAKE) edit
