@@ -24,7 +24,7 @@ These notes describe release 1.2, which is release 1.1 with ECO 1 applied to
 its final database. Figures come from run M, ``make eco1`` at commit 7c8105f,
 unless another run is named, and the released views of section 9 are written
 from run M's final database. Release run N, ``make signoff`` from a clean
-checkout of commit COMMIT_N, rebuilt release 1.1's database and ECO 1 on it and
+checkout of commit ae5285f, rebuilt release 1.1's database and ECO 1 on it and
 gave SIGNOFF PASS under ``--release`` for both. Release 1.1 was run J, the flow
 of commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was run D,
 the flow of commit d7d5350 (release run E). Figures of the earlier releases

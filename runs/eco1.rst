@@ -6,7 +6,9 @@ ECO 1 adds STATUS bit 0 (TAP_BUSY) and the ID revision 0x02 to release 1.1 as
 a functional ECO on its final database. Run M is ``make eco1`` at commit
 7c8105f on the database of run L (release 1.1), with 8 OpenROAD threads. Its
 figures are sign-off's on run M's database, the flow's own timing sessions and
-the project's checks. Release run N repeated run M from a clean checkout.
+the project's checks. Release run N, ``make signoff`` from a clean checkout of ae5285f, rebuilt
+release 1.1's database and run M on it with the same figures, and gave SIGNOFF
+PASS with ``--release`` for both configurations (release record).
 
 1. Logic patch
 ==============
@@ -51,7 +53,7 @@ chain 10 no longer inverts from scan_in to scan_out and chain 11 still does.
 2. Route
 ========
 
-The edit touched 24 nets: 13 new nets, the three old data inputs, the port
+The edit touched 24 nets: 11 new nets, the three old data inputs, the port
 ready, the three decode terms, the two clock leaves, two scan-enable nets and
 two scan links. The route stage held every other net as special wires in a
 scratch session started from the DEF, routed the touched nets there and
@@ -90,19 +92,19 @@ the routed database passed through. No hold cell was needed.
 Sign-off compared run M's final database with release 1.1's. The table below
 gives the frozen figures and the ECO's goals.
 
-===================  ========  =======================================
-Figure               Run M     Goal or keep
-===================  ========  =======================================
-cells_moved          0         0
-cells_added          11        at most 40
-cells_removed        0         at most 20
+===================  ==========  =======================================
+Figure               Run M       Goal or keep
+===================  ==========  =======================================
+cells_moved          0           0
+cells_added          11          at most 40
+cells_removed        0           at most 20
 cells_resized        0
-nets_rerouted        28        at most 60
-ports, pins, order   0 changes kept
-outline              0 changes kept
-placement            0 changes kept (fill and decap placed again)
-clock_tree           0 changes kept, with the three new sinks listed
-===================  ========  =======================================
+nets_rerouted        28          at most 60
+ports, pins, order   0 changes   kept
+outline              0 changes   kept
+placement            0 changes   kept (fill and decap placed again)
+clock_tree           0 changes   kept, with the three new sinks listed
+===================  ==========  =======================================
 
 5. Timing before and after
 ==========================

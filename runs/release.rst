@@ -2,7 +2,59 @@
 Release runs
 =============
 
-1. Release 1.1, runs K and L
+1. Release 1.2, run N
+=====================
+
+Release 1.2 is release 1.1's database with ECO 1 (run M, ``make eco1`` at
+7c8105f). Its sign-off record and views were committed at ae5285f. Run N is
+``make signoff`` from a clean checkout of ae5285f in an empty build folder,
+beside the locked limits, on 8 OpenROAD threads with sign-off at four jobs. It
+rebuilt release 1.1's database from synthesis, built ECO 1 on it and signed
+off both, each with its own configuration and build folders. The table below
+gives the steps.
+
+============  ==============================================================  ==========
+Step          Content                                                         Run N
+============  ==============================================================  ==========
+build         Release 1.1's stages, final database, timing, GDS and views,    PASS, 2,581 s
+              then ECO 1's sources, edit, route, extraction, repair, fill,
+              final database, timing, GDS and views
+command       ``signoff run --release`` on release 1.1's configuration        PASS, 856 s
+eco1_command  ``signoff run --release`` on ECO 1's configuration              PASS, 1,306 s
+stack         Stack comparison and its bad inputs                             PASS, 2 s
+floorplan     Floorplan and scan check and its bad inputs                     PASS, 18 s
+checks        Release 1.1's own checks and their bad inputs                   PASS, 342 s
+views         View read-back, its bad inputs and the repeat                   PASS, 1,464 s
+scan          Shift simulation and its bad inputs                             PASS, 123 s
+records       Hold, margin, scan-link and power records with bad inputs       PASS, 239 s
+eco1_checks   Own checks on the ECO database, floorplan and scan check,       PASS, 231 s
+              wire comparison and its bad inputs, timing table
+eco1_views    View read-back of the ECO's views                               PASS, 601 s
+eco1_scan     Shift simulation through the ECO's chains                       PASS, 43 s
+eco1_mutants  Hand mutants of the ECO lines and the no-op set                 PASS, 204 s
+Total                                                                         8,010 s
+============  ==============================================================  ==========
+
+Release 1.1's configuration gave SIGNOFF PASS with 30 checks passed (frozen,
+antenna, rebuilt and levels not applicable: it no longer compares
+``handoff/``), with every figure within its record, and all eight faults
+caught. ECO 1's configuration gave SIGNOFF PASS with 32 checks passed (antenna
+and levels not applicable), the lock, frozen, goals, rebuilt and record among
+them, and its three faults caught:
+
+.. code-block:: text
+
+   SIGNOFF PASS stallion_eq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS stallion_eq_eco1: 32 passed; not applicable: antenna, levels
+
+Run N's release 1.1 database gave run J's figures (setup +82.4 ps, hold +8.2
+ps, 46,740 cells, 6,613.4 um2), and its ECO gave run M's: 11 cells added, 28
+nets routed again (92 s), setup +82.3 ps at SS and hold +8.2 ps at FF, the tap
+busy crossing at 224.2 ps of 941 ps, skew 65.0 ps and mean insertion 332.2 ps
+at SS, views within 1.4 ps. CI (``.ci/run`` from a fresh clone of 3b62706 with
+an empty HOME) passed its six steps in 525 s.
+
+2. Release 1.1, runs K and L
 ============================
 
 Release 1.1 is run J's flow (commit e20d42e) with its views committed at
@@ -68,7 +120,7 @@ The view read-back's worst difference was 1.4 ps at SS, 1.3 ps at TT and
 1.1 ps at FF (out_data[74]), within 2 ps. Each check failed on each of its
 bad inputs.
 
-2. Release 1.0, run E
+3. Release 1.0, run E
 =====================
 
 Run E is `make signoff` from a clean checkout of commit 4fb7be8, in an empty

@@ -61,9 +61,13 @@ M       7c8105f     ECO 1 on run L's       +82.3    0      +8.2    n/a       0  
                     net route (28 nets),
                     no repair, filled,
                     signed off
+N       ae5285f     Clean rebuild by make  +82.3    0      +8.2    n/a       0      n/a        46,751
+                    signoff: release 1.1
+                    and ECO 1 (PASS for
+                    both), release 1.2
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
-Run M has no global route stage, so its area column is empty: ECO 1 added 11
+Runs M and N have no global route stage in the ECO, so their area column is empty: ECO 1 added 11
 cells and 1.7 um2 of cell area to run L's database (ECO 1 record).
 
 Run records:
