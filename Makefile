@@ -196,6 +196,7 @@ include mk/checks.mk
 include mk/hold.mk
 include mk/eco1.mk
 include mk/spares.mk
+include mk/eco2.mk
 
 # ============================================================================
 # Scan shift simulation and full sign-off

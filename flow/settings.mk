@@ -130,6 +130,9 @@ export ECO_SETUP_MARGIN_PS  := 0
 # The ECO stage's hold margin is the project's hold floor at FF, release
 # 1.0's +4.6 ps, rounded up
 export ECO_HOLD_MARGIN_PS   := 5
+
+# ECO 2 routes its nets on M2 to M4 only, so that it changes the fewest masks
+export ECO2_TOP_LAYER       := M4
 export FILL_CELLS           := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -178,29 +178,5 @@ max    = 104
 # Hand-off views
 # ============================================================================
 
-# The released views are committed under handoff/ and must equal the ones
-# that a clean build writes
-
-[[rebuilt]]
-committed = "handoff/stallion_eq.lef"
-built     = "build/spares/views/stallion_eq.lef"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_slow.lib"
-built     = "build/spares/views/stallion_eq_slow.lib"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_fast.lib"
-built     = "build/spares/views/stallion_eq_fast.lib"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_typical.lib"
-built     = "build/spares/views/stallion_eq_typical.lib"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_func.sdc"
-built     = "build/spares/views/stallion_eq_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/stallion_eq_shift.sdc"
-built     = "build/spares/views/stallion_eq_shift.sdc"
+# handoff/ holds the views of ECO 2 (release 1.4), which its own configuration
+# compares; release 1.3's views stay in its release commit
