@@ -31,7 +31,30 @@ flow of commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was
 run D (release run E). Figures of the earlier releases are kept where
 releases are compared.
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+ECO 2 adds an output mute to the register map. Its cells are taken from
+release 1.3's spares, and only metal and via layers change (section 12). The
+changes are:
+
+* CONTROL (0x00C, read and write, 0 after reg_rst_n) holds out_valid low on
+  both lanes while its bit 0, OUT_MUTE, is 1. Only the valid is masked, so
+  out_data and out_index go on changing under the mute, and a muted vector with
+  a clipped output still counts in SAT_COUNT. A write takes effect at the south
+  pins within 50 ns. The Stallion-EQ Interface, sections 6.2 and 6.5, gives the
+  register and its rules.
+* ID[15:8] reads 0x03 (ID 0x5345_0302, or 0x5345_0301 at LANES = 1). Software
+  that checks the ID for 0x5345_0202 of releases 1.2 and 1.3 must accept the
+  new revision.
+* reg_rst_n clears OUT_MUTE, so it unmutes the outputs, also in the middle of a
+  reload. dsp_rst_n and tap_rst_n leave the bit as it is. Software that never
+  writes CONTROL sees the outputs as in release 1.3.
+* The bit crosses from one reg_clk register through a two-flop synchronizer on
+  dsp_clk, bounded to 941 ps like the other crossings, which adds two timing
+  exceptions from reg_clk to dsp_clk.
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 adds 1,100 spare cells in 104 groups and 104 tie nets, and
@@ -66,7 +89,7 @@ Leakage power, TT                  30.40 uW                    30.54 uW
 Static IR drop, VDD                2.64%                       2.64%
 =================================  ==========================  ==========================
 
-1.2 Release 1.2
+1.3 Release 1.2
 ---------------
 
 ECO 1 changes the register map and adds three flops. Everything else of
@@ -101,7 +124,7 @@ Total power, TT                    69.8 mW                     69.8 mW
 Static IR drop, VDD                2.64%                       2.64%
 =================================  ==========================  ==========================
 
-1.3 Release 1.1
+1.4 Release 1.1
 ---------------
 
 Release 1.1 keeps the RTL, constraints, timing exceptions and the members and

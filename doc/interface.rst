@@ -8,9 +8,10 @@ Stallion-EQ Interface
 Stallion-EQ has four groups of ports, one on each edge. Sample vectors enter on
 the north edge and equalized vectors leave on the south edge, both on dsp_clk.
 The adaptation engine writes coefficients and requests swaps on the west edge,
-on tap_clk. Counters and status are read over a request and acknowledge port on
-the east edge, on reg_clk. The three clocks are mutually asynchronous. The design
-itself is given in the Stallion-EQ Specification.
+on tap_clk. Counters and status are read, and the output mute is set, over a
+request and acknowledge port on the east edge, on reg_clk. The three clocks are
+mutually asynchronous. The design itself is given in the Stallion-EQ
+Specification.
 
 Widths below are given in terms of ``LANES`` (2 planned, 1 allowed). Lane l
 occupies the l-th slice of every lane-wide port. Bit 0 is the least significant
@@ -130,7 +131,9 @@ A vector is captured on the dsp_clk edge at which its in_valid bit is high (edge
 n). Its result is driven after edge n + 6 and is sampled by the next block at
 edge n + 7, so the latency is 7 cycles, fixed. out_valid, out_index and out_data
 of the lane change together. While out_valid of a lane is low, its out_index and
-out_data hold their last values, also through dsp_rst_n. Before the first valid
+out_data hold their last values, also through dsp_rst_n. The exception is the
+output mute of section 6.5. While OUT_MUTE is set, out_index and out_data change
+with every served vector although out_valid stays low. Before the first valid
 output after power-up they are undefined. There is no back-pressure, and every
 lane can carry a vector in every cycle.
 
@@ -153,9 +156,9 @@ in_valid[0]  in_valid[1]  Index parities    Served lanes    PARITY_COUNT1
 ===========  ===========  ================  ==============  ========================
 
 A dropped vector leaves out_valid of its lane low in the cycle where it would
-have appeared. A delivered vector with at least one clipped output adds 1 to
-SAT_COUNT0 or SAT_COUNT1 of its lane. At LANES = 1 only the third and last rows
-apply.
+have appeared. A served vector with at least one clipped output adds 1 to
+SAT_COUNT0 or SAT_COUNT1 of its lane, also when OUT_MUTE holds its out_valid
+low. At LANES = 1 only the third and last rows apply.
 
 5. Tap write and swap
 =====================
@@ -275,8 +278,8 @@ power-up reset.
 =======  =============  ======  ============  ==============================================
 Address  Name           Access  After reset   Content
 =======  =============  ======  ============  ==============================================
-0x000    ID             RO      0x5345_0202   [31:16] 0x5345, [15:8] 0x02, [7:0] LANES
-                                              (0x5345_0201 at LANES = 1)
+0x000    ID             RO      0x5345_0302   [31:16] 0x5345, [15:8] 0x03, [7:0] LANES
+                                              (0x5345_0301 at LANES = 1)
 0x004    STATUS         RW1C    0x0000_0000   Bit 0, TAP_BUSY, is read-only. It reads 1
                                               while the tap readies are low and 0 while they
                                               are high, as in section 6.4. Bit 1 is the lane 1
@@ -288,6 +291,10 @@ Address  Name           Access  After reset   Content
                                               PARITY_COUNT1. Several bits may be set in one
                                               write, and their counts clear at the same edge.
                                               Reads 0.
+0x00C    CONTROL        RW      0x0000_0000   Bit 0, OUT_MUTE, holds out_valid low on both
+                                              lanes while it is 1, as in section 6.5. It
+                                              reads as last written. Other bits read 0 and
+                                              ignore writes.
 0x010    PARITY_COUNT1  RO      0x0000_0000   [15:0] lane 1 vectors dropped for parity
 0x014    SAT_COUNT0     RO      0x0000_0000   [15:0] lane 0 vectors with a clipped output
 0x018    SAT_COUNT1     RO      0x0000_0000   [15:0] lane 1 vectors with a clipped output
@@ -300,9 +307,11 @@ Address  Name           Access  After reset   Content
 At LANES = 1, SAT_COUNT1 reads 0 and CLEAR bit 1 is ignored. PARITY_COUNT1 and
 STATUS bit 1 stay 0, because a single lane has no parity error.
 
-The revision field ID[15:8] is 0x02 from release 1.2 on. Release 1.1 read 0x01
-there (0x5345_0102 at LANES = 2) and read 0 in STATUS bit 0. The after-reset
-value of STATUS bit 0 follows the tap readies, as in section 6.4.
+The revision field ID[15:8] is 0x03 from release 1.4 on. Releases 1.2 and 1.3
+read 0x02 there (0x5345_0202 at LANES = 2) and read 0 at 0x00C, which was not
+mapped. Release 1.1 read 0x01 (0x5345_0102 at LANES = 2) and read 0 in STATUS
+bit 0. The after-reset value of STATUS bit 0 follows the tap readies, as in
+section 6.4.
 
 6.3 Counts
 ----------
@@ -319,6 +328,7 @@ each event is defined as follows:
 
 * a parity error occurs at the capture of the dropped vector,
 * a saturation occurs when the saturated vector appears at the south pins,
+  with out_valid low if it is muted (section 6.5),
 * a swap occurs at its completion at the latest.
 
 ACTIVE_BANK bits are synchronized bit by bit. A read accepted at least 50 ns
@@ -362,6 +372,57 @@ All three                   Reads 1 while the tap side is in reset, as for tap_r
                             and 0 once they have been high for 50 ns.
 ==========================  ==================================================================
 
+6.5 Output mute
+---------------
+
+CONTROL bit 0 (OUT_MUTE) lets software hide the output from carrier recovery
+while the matrices are reloaded. While the bit is 1, out_valid is low on both
+lanes. Only the valid is masked. Every served vector still passes through the
+pipeline with the latency of section 4, so out_data and out_index change with
+out_valid low, and a muted vector with a clipped output is counted in its
+lane's SAT_COUNT. Parity drops are counted as usual.
+
+A write to CONTROL takes effect at the south pins within 50 ns of the reg_clk
+edge that accepts it, provided dsp_clk runs, and this applies both to a write
+that sets OUT_MUTE and to one that clears it. The rule at the pins is:
+
+* a vector sampled at the south pins at or before the accepting edge follows the
+  setting before the write,
+* a vector sampled 50 ns or more after the accepting edge follows the setting
+  of the write,
+* a vector sampled between these times follows either setting. On each lane,
+  once one vector follows the new setting every later one does too, until the
+  next write changes the bit. The vectors that appear together on both lanes
+  always follow the same setting.
+
+A write with the value that OUT_MUTE already holds changes nothing. A read of
+CONTROL returns the bit as written from the first request accepted after the
+write, whether or not dsp_clk runs.
+
+The table below gives what each reset does to OUT_MUTE. Edge 1 is as in
+section 8.
+
+==========================  ==================================================================
+Resets asserted             OUT_MUTE
+==========================  ==================================================================
+reg_rst_n alone             Cleared at edge 3 (4) of reg_clk, also in the middle of a reload.
+                            The outputs are unmuted within 50 ns of that edge, and CONTROL
+                            reads 0 after release.
+dsp_rst_n alone             Unchanged. out_valid is low during the reset as in section 8, and
+                            after release the mute acts as before.
+tap_rst_n alone             Unchanged.
+All three                   Cleared, as for reg_rst_n alone. After a power-up reset of the
+                            minimum length the first vector served after release is not
+                            muted.
+==========================  ==================================================================
+
+After power-up and before the first reg_rst_n, OUT_MUTE is undefined. After scan
+it holds the value shifted into it until reg_rst_n or a write, so the power-up
+reset that follows scan test (section 9) also clears it. Software sets
+OUT_MUTE before it reloads the matrices and clears it once the last swap has
+completed. Software that never writes CONTROL sees the outputs as in release
+1.3.
+
 7. Requests that meet
 =====================
 
@@ -393,6 +454,8 @@ parity or the same index             as in section 4.
 Register read racing a count         Order free for events in the last 50 ns, as in section 6.3.
 Register read racing a change of     Either value within 50 ns of the change, as in section 6.4.
 the tap readies
+Write of CONTROL and vectors at the  Vectors sampled at the south pins within 50 ns after the accepting
+south pins                           edge follow either setting, as in section 6.5.
 Register read racing a swap          ACTIVE_BANK may show the bit before or after the flip inside the
                                      window of section 6.3. SWAP_COUNT and ACTIVE_BANK of one swap may
                                      be seen in either order.
@@ -442,8 +505,9 @@ reg_ack (reg_rst_n)       A request accepted at edge 1 or 2 (3) is  A request he
 
 A reset of one domain does not stop the other ports. During dsp_rst_n alone the
 tap port accepts writes and swaps, swaps complete, and the register port returns
-the kept counts and active banks. During tap_rst_n alone the outputs go on using
-the active matrices. After a tap reset, rows accepted before it may be missing
+the kept counts and active banks. reg_rst_n alone clears OUT_MUTE and so
+unmutes the south port (section 6.5). During tap_rst_n alone the outputs go on
+using the active matrices. After a tap reset, rows accepted before it may be missing
 from the shadow bank, so the adaptation engine rewrites a subcarrier's eight
 rows before it swaps that subcarrier.
 

@@ -133,8 +133,9 @@ At the clearing edge a stage still loads when the valid ahead of it is set, and
 from then on it holds. The output registers do not load at that edge, so
 out_data and out_index hold their last values while a lane's out_valid is low,
 and also through a reset. Each row's saturation flag is cleared with the valid
-and is never high without it. out_valid and out_index of lane 0 come from row 3
-and those of lane 1 from row 4.
+and is never high without it. The output mute of release 1.4 (section 18.1) is
+the one exception to both rules. out_valid and out_index of lane 0 come from
+row 3 and those of lane 1 from row 4.
 
 While scan_en or test_mode is high every clock gate is open, and every gated
 register, the output registers included, loads at every edge. A macro group
@@ -331,7 +332,8 @@ From release 1.2, STATUS bit 0 (TAP_BUSY) shows the tap readies through a
 tap_clk register and a reg_clk synchronizer that have no reset. The bit reads 1
 while tap_rst_n holds the readies low, and reg_rst_n and dsp_rst_n leave it
 unchanged. The Stallion-EQ Interface, section 6.4, gives the read rule and each
-case.
+case. From release 1.4, reg_rst_n also clears CONTROL bit 0 (OUT_MUTE), which
+dsp_rst_n and tap_rst_n leave unchanged (section 18.3).
 
 The lengths follow from what each reset must clear:
 
@@ -941,6 +943,8 @@ listed in this table.
 
 Release 1.2 changes the function after release as ECO 1 (section 17). The RTL of
 release 1.1 stays as it is, and the change is a patch applied to a copy.
+Release 1.4 changes it again as ECO 2 (section 18), with its patches applied
+after ECO 1's.
 
 17. Release 1.2: ECO 1
 ======================
@@ -1033,3 +1037,120 @@ Twelve hand mutants of the ECO lines (``tests/cases/eco1_mutants``) are each
 caught by the patched bench, and the ECO configuration plants three faults: the
 bit read without the synchronizer, the busy register behind ``u_port_gate`` and
 the busy register on a gated clock leaf.
+
+18. Release 1.4: ECO 2
+======================
+
+18.1 Change
+-----------
+
+Carrier recovery must ignore the equalized output while the adaptation engine
+reloads all 64 matrices after a retrain, and release 1.3 gives it no sign of a
+reload. ECO 2 adds the register CONTROL at 0x00C (read and write, 0 after
+reg_rst_n). While its bit 0, OUT_MUTE, is 1, out_valid is held low on both
+lanes. Both lanes take the same synchronized bit, so they switch at the same
+dsp_clk edge and no pair of vectors is muted on one lane only.
+
+The mute acts on the valid alone. Stage E6 still loads every served vector, so
+while OUT_MUTE is set, out_data and out_index change with out_valid low, and a
+muted vector with a clipped output still adds 1 to the SAT_COUNT of its lane.
+The latency stays 7 cycles, and lane 1 vectors are still dropped for parity as
+in section 3. A read of CONTROL returns OUT_MUTE in bit 0. The other bits read 0
+and ignore writes.
+
+The revision in ID[15:8] goes from 0x02 to 0x03, so ID reads 0x5345_0302 at
+LANES = 2 and 0x5345_0301 at LANES = 1. No other register changes. The
+Stallion-EQ Interface, sections 6.2 and 6.5, gives the register and its rules
+at the pins.
+
+18.2 Timing of the mute
+-----------------------
+
+A write to CONTROL accepted at a reg_clk edge takes effect at the south pins
+within 50 ns, both when it sets OUT_MUTE and when it clears it. This is the
+window of the other register-port rules, so a testbench needs only one. The
+table below adds up the longest path from the accepting edge to the first
+vector that follows the new setting.
+
+===========================================  ======================================
+Step                                         Longest time
+===========================================  ======================================
+OUT_MUTE register to the first               0.941 ns, the crossing bound
+synchronizer flop
+First dsp_clk edge that holds the new level  1 cycle, and 1 more when the first
+                                             flop resolves late
+Second synchronizer flop                     1 cycle
+``valid_out`` register of rows 3 and 4       1 cycle
+Total                                        4 cycles and 0.941 ns, 4.7 ns
+===========================================  ======================================
+
+The clock insertion delays and the clock-to-output delay add less than 1 ns,
+so the new setting is driven at the pins less than 6 ns after the accepting
+edge, and 50 ns leaves a wide margin. At the earliest, out_valid changes at the
+third dsp_clk edge after the accepting edge. Both lanes read the output of one
+synchronizer, so the vectors at the pins in one cycle always follow the same
+setting on both lanes.
+
+18.3 Resets and test modes
+--------------------------
+
+reg_rst_n clears OUT_MUTE with the rest of the register file, so reg_rst_n
+alone unmutes the outputs, also in the middle of a reload. dsp_rst_n and
+tap_rst_n leave OUT_MUTE as it is. While dsp_rst_n is asserted out_valid is low
+in any case, and after its release the mute applies as before. The two
+synchronizer flops have no reset, like every ``eq_sync``, and follow OUT_MUTE
+within three dsp_clk edges. The power-up reset clears OUT_MUTE at most 40 ns
+after the pins fall, 20 ns before the end of its 60 ns overlap, so the first
+vector served after a power-up reset is not muted.
+
+After power-up OUT_MUTE is undefined until reg_rst_n is applied. After scan the
+flop keeps the value shifted into it until reg_rst_n or a write, so reg_rst_n
+is required after scan, as it is for every other register.
+
+The mute covers a reload only when software uses it. Software sets OUT_MUTE
+before it reloads the matrices and clears it after the last swap has completed.
+Vectors that leave before OUT_MUTE is first written, after power-up or after
+scan, come from undefined matrices as in release 1.3. Software of releases 1.2
+and 1.3 never writes CONTROL, so OUT_MUTE stays 0 from the power-up reset on and
+that software sees its output as before.
+
+18.4 Logic
+----------
+
+``eq_regs`` gains one register on the ungated reg_clk that holds OUT_MUTE. It
+loads reg_wdata[0] at an accepted write to 0x00C, is cleared by the
+synchronized reg_rst_n and drives the CONTROL read term and, with no logic after
+it, the synchronizer ``u_mute_sync``, an ``eq_sync`` on the ungated dsp_clk in
+the top level. The synchronized bit goes to every ``eq_row_mac`` as the input
+``mute``, where it masks the input of ``valid_out``, so the register loads
+valid_e5 and not mute. The mask sits ahead of the register so that out_valid
+stays a register output and the RTL and the edited netlist agree register by
+register. Only rows 3 and 4 drive out_valid, and synthesis removes the unused
+``valid_out`` registers of the other rows with their masks, as before. The E6
+load enable and the saturation flag are not changed. ID bit 8 now reads 1.
+
+The crossing from reg_clk to dsp_clk is bounded to one dsp_clk period
+(0.941 ns) with its hold check cut, like every other crossing. The change is
+kept as patches under ``eco/eco2``, for the RTL, the crossing constraint and
+the testbench, and they apply on top of ECO 1's patches under the same rule
+that each applies exactly.
+
+18.5 Physical ECO
+-----------------
+
+ECO 2 is made on release 1.3's final database from release 1.3's spare cells
+alone (Stallion-EQ Integration Notes, section 12). Every cell keeps its place
+and master, and only metal and via layers change.
+
+18.6 Verification
+-----------------
+
+ECO 2's bench is a patch applied after ECO 1's bench patch. The table below
+gives its runs.
+
+=======================  ==================================================================
+Run                      Content
+=======================  ==================================================================
+Release 1.3's runs       As in sections 15 and 17.5, with ID read as 0x5345_0302 and
+                         0x00C read and written as CONTROL
+=======================  ==================================================================
