@@ -197,6 +197,7 @@ include mk/hold.mk
 include mk/eco1.mk
 include mk/spares.mk
 include mk/eco2.mk
+include mk/eco2_masks.mk
 
 # ============================================================================
 # Scan shift simulation and full sign-off
@@ -209,14 +210,14 @@ scan-bad-inputs: final
 	python3 tests/cases/scan/run_bad_inputs.py $(BUILD_DIR)/final/$(DESIGN).v $(CHAINS_FILE)
 
 # Every step runs; the verdict of the command and of each own check is kept.
-# Release 1.1's database, ECO 1 on it and the spare base on ECO 1 are built
-# in turn, and then each is signed off with its own configuration and checked
-# in a lane of its own, the lanes side by side.
+# Release 1.1's database, ECO 1 on it, the spare base on ECO 1 and ECO 2 on
+# the spare base are built in turn, and then each is signed off with its own
+# configuration and checked in a lane of its own, the lanes side by side.
 STEPS       = STEP_LOG_DIR=$(BUILD_DIR)/steps/$(1) scripts/ci_steps.sh
 
 signoff:
 	scripts/ci_steps.sh \
-	  build "$(MAKE) fill final timing gds views eco1 spares" \
+	  build "$(MAKE) fill final timing gds views eco1 spares eco2" \
 	  +release "$(call STEPS,release) \
 	    command 'signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff_full' \
 	    stack '$(MAKE) stack-compare stack-bad-inputs' \
@@ -239,7 +240,18 @@ signoff:
 	    spares_wires '$(MAKE) spares-wires spares-wires-bad-input spares-timing-table' \
 	    spares_reach '$(MAKE) spares-reach spares-reach-bad-input' \
 	    spares_views '$(MAKE) spares-views-check' \
-	    spares_scan '$(MAKE) spares-scan'"
+	    spares_scan '$(MAKE) spares-scan' \
+	    spares_digest '$(MAKE) spares-digest-check spares-digest-bad-input'" \
+	  +eco2 "$(call STEPS,eco2) \
+	    eco2_command 'signoff run $(ECO2_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/eco2/signoff_full' \
+	    eco2_taken '$(MAKE) eco2-taken-check' \
+	    eco2_checks '$(MAKE) eco2-checks eco2-floorplan eco2-check-bad-inputs' \
+	    eco2_wires '$(MAKE) eco2-wires eco2-wires-bad-input eco2-timing-table' \
+	    eco2_masks '$(MAKE) eco2-masks eco2-masks-bad-input' \
+	    eco2_reach '$(MAKE) eco2-reach' \
+	    eco2_views '$(MAKE) eco2-views-check' \
+	    eco2_scan '$(MAKE) eco2-scan' \
+	    eco2_mutants '$(MAKE) eco2-mutants eco2-mutants-bad-input'"
 
 # ============================================================================
 # Continuous integration
@@ -256,6 +268,7 @@ ci:
 	  function "$(MAKE) signoff-function" \
 	  eco1_function "$(MAKE) eco1-function eco1-sources-bad-input" \
 	  spares "$(MAKE) spares-ci" \
+	  eco2 "$(MAKE) eco2-ci eco2-masks-ci spares-digest-ci" \
 	  flow "$(MAKE) flow-ci" \
 	  early "$(MAKE) signoff-early" \
 	  floorplan "$(MAKE) check-floorplan floorplan-bad-inputs"

@@ -353,7 +353,41 @@ puts [format "ECO 2: synchronizer from leaf pair %s, %.1f um from the valid regi
 set stage_1_n [new_net u_mute_sync.stage_1_n]
 set stage_1 [new_net u_mute_sync.stage_1]
 set sync_n [new_net out_mute_sync_n]
-set stage_1_register [take_spare mute_sync_stage_1 [find_inst spare_${sync_group}_flop_0] [list D $mute QN $stage_1_n]]
+# The crossing runs about 165 um from the register file to the leaf pair.
+# Spare buffers split it into spans of at most CROSSING_SPAN_UM, each taken
+# nearest its even share of the straight line, so that the slew at the first
+# stage stays under the library limit.
+set stage_1_spare [find_inst spare_${sync_group}_flop_0]
+lassign [inst_centre [driver_inst $mute]] start_x start_y
+lassign [inst_centre $stage_1_spare] end_x end_y
+set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set spans [expr {int(ceil(double($length) / ($::env(CROSSING_SPAN_UM) * $dbu)))}]
+set crossing $mute
+for {set span 1} {$span < $spans} {incr span} {
+  set x [expr {$start_x + ($end_x - $start_x) * $span / $spans}]
+  set y [expr {$start_y + ($end_y - $start_y) * $span / $spans}]
+  set best ""
+  set best_distance 0
+  dict for {name info} $spares {
+    if {[lindex $info 2] ne "BUFx4f_ASAP7_75t_R" || [lsearch -exact $taken_insts [find_inst $name]] >= 0} {
+      continue
+    }
+    lassign [inst_centre [find_inst $name]] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [find_inst $name]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare BUFx4f left for the crossing"
+  }
+  set next_net [new_net u_mute_sync.crossing_$span]
+  take_spare mute_crossing_$span $best [list A $crossing Y $next_net]
+  set crossing $next_net
+}
+puts [format "ECO 2: crossing of %.1f um in %d spans" [expr {$length / double($dbu)}] $spans]
+set stage_1_register [take_spare mute_sync_stage_1 $stage_1_spare [list D $crossing QN $stage_1_n]]
 gate mute_sync_level INVx2_ASAP7_75t_R {leaf grid channel} [list A $stage_1_n Y $stage_1]
 set stage_2_register [take_spare mute_sync_stage_2 [find_inst spare_${sync_group}_flop_1] [list D $stage_1 QN $sync_n]]
 

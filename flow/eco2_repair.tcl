@@ -110,8 +110,7 @@ proc report_paths {label} {
   set worst_hold ""
   foreach row [worst_slacks] {
     lassign $row name setup hold
-    puts [format "ECO 2 %s: %-52s setup %8.1f ps  hold %7.1f ps" $label $name [expr {$setup * 1e12}] \
-      [expr {$hold * 1e12}]]
+    puts [format "ECO 2 %s: %-52s setup %8.1f ps  hold %7.1f ps" $label $name $setup $hold]
     if {$worst_setup eq "" || $setup < $worst_setup} {
       set worst_setup $setup
     }
@@ -120,7 +119,7 @@ proc report_paths {label} {
     }
   }
   puts [format "ECO 2 %s: new paths worst setup %.1f ps, worst hold %.1f ps; design worst setup %s ps, worst hold %s ps" \
-    $label [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}] \
+    $label $worst_setup $worst_hold \
     [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
 }
 
@@ -164,7 +163,8 @@ proc nearest_delay {iterm master} {
   return $best
 }
 
-set margin [expr {$::env(ECO_HOLD_MARGIN_PS) * 1e-12}]
+# Slacks are in ps, the unit of the constraints
+set margin $::env(ECO_HOLD_MARGIN_PS)
 set touched {}
 set inserted {}
 foreach iterm $endpoints {
@@ -176,7 +176,7 @@ foreach iterm $endpoints {
     continue
   }
   # About 38 ps at FF for HB4xp67 and 12 ps for HB1xp67 into a register pin
-  set master [expr {$margin - $hold > 15e-12 ? "HB4xp67" : "HB1xp67"}]
+  set master [expr {$margin - $hold > 15 ? "HB4xp67" : "HB1xp67"}]
   set delay [nearest_delay $iterm $master]
   set free_delay [lsearch -all -inline -not -exact $free_delay [$delay getName]]
   set net [$iterm getNet]
@@ -191,9 +191,9 @@ foreach iterm $endpoints {
   $iterm connect $delayed
   lappend touched [$net getName] [$delayed getName] [$tie getName]
   lappend inserted [list [$delay getName] [[$delay getMaster] getName] [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] \
-    [format %.1f [expr {$hold * 1e12}]]]
+    [format %.1f $hold]]
   puts [format "ECO 2: %s (%s) ahead of %s/%s, hold slack %.1f ps" [$delay getName] $master \
-    [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] [expr {$hold * 1e12}]]
+    [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] $hold]
 }
 puts "ECO 2: [llength $inserted] spare delay cells taken for hold"
 

@@ -133,6 +133,11 @@ export ECO_HOLD_MARGIN_PS   := 5
 
 # ECO 2 routes its nets on M2 to M4 only, so that it changes the fewest masks
 export ECO2_TOP_LAYER       := M4
+# Longest span of the OUT_MUTE crossing between spare buffers. The 165 um
+# crossing driven by one INVx2 reached 331 ps of slew at SS (limit 320); one
+# spare buffer at its middle halves both spans, and each buffer more costs a
+# tie net and a new net against the rerouted-net goal.
+export CROSSING_SPAN_UM     := 90
 export FILL_CELLS           := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                                  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

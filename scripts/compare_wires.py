@@ -95,13 +95,16 @@ def main():
                         help="nets that may differ, one a line (first word; rerouted_nets.txt serves)")
     parser.add_argument("--no-clock-changes", action="store_true",
                         help="fail on any differing net that either layout marks USE CLOCK")
+    parser.add_argument("--clock-allow", type=Path,
+                        help="clock nets that --no-clock-changes lets differ, one a line (an ECO's leaves)")
     args = parser.parse_args()
 
     for path in (args.before, args.after):
         if not path.is_file():
             sys.exit(f"COMPARE WIRES FAIL: {path} not found")
-    if args.allow is not None and not args.allow.is_file():
-        sys.exit(f"COMPARE WIRES FAIL: {args.allow} not found")
+    for path in (args.allow, args.clock_allow):
+        if path is not None and not path.is_file():
+            sys.exit(f"COMPARE WIRES FAIL: {path} not found")
 
     with tempfile.TemporaryDirectory() as folder:
         defs = []
@@ -138,12 +141,14 @@ def main():
                                  if before_special.get(name) != after_special.get(name))
 
     allowed = read_allowed(args.allow) if args.allow is not None else None
+    clock_allowed = read_allowed(args.clock_allow) if args.clock_allow is not None else set()
     failures = 0
     clock_failures = 0
     for name, reasons in differences.items():
         verdict = ""
         texts = (before_nets.get(name, ""), after_nets.get(name, ""))
-        if args.no_clock_changes and any("+ USE CLOCK" in text for text in texts):
+        if (args.no_clock_changes and name not in clock_allowed
+                and any("+ USE CLOCK" in text for text in texts)):
             verdict = "CLOCK NET CHANGED"
             clock_failures += 1
         elif allowed is not None:

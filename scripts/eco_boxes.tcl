@@ -59,6 +59,21 @@ foreach name [read_names $::env(REROUTED_NETS)] {
     }
   }
 }
+# Spares of the base as small markers, when a spare table is given
+if {[info exists ::env(SPARE_MAP)]} {
+  set quarter [expr {round(0.75 / $scale)}]
+  set stream [open $::env(SPARE_MAP)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^  (\S+) } $line -> name]} {
+      set box [[$block findInst $name] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      put_box $out spare [expr {$x - $quarter}] [expr {$y - $quarter}] [expr {$x + $quarter}] [expr {$y + $quarter}]
+    }
+  }
+  close $stream
+}
+
 set half [expr {round(1.5 / $scale)}]
 set count 0
 foreach name [read_names $::env(ADDED_CELLS)] {

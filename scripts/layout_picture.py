@@ -23,6 +23,7 @@ COLOURS = {
     "hold": 0x20c0c0,
     "other": 0xa0a0a0,
     "strap": 0xff0000,
+    "spare": 0x2060ff,
     "eco_wire": 0xff00ff,
     "eco": 0x000000,
 }

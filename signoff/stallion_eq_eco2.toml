@@ -215,3 +215,22 @@ built     = "build/eco2/views/stallion_eq_func.sdc"
 [[rebuilt]]
 committed = "handoff/stallion_eq_shift.sdc"
 built     = "build/eco2/views/stallion_eq_shift.sdc"
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+# Each patch brings back one serious case of the ECO's plan review in the
+# RTL, and the final netlist, which keeps the planned structure, must then
+# differ from it
+[[fault]]
+name  = "eco2_mask_after_register"
+patch = "tests/cases/faults/eco2_mask_after_register.patch"
+build = "sh scripts/eco2_sources.sh build/eco2/src"
+fails = "rtl"
+
+[[fault]]
+name  = "eco2_mute_one_stage"
+patch = "tests/cases/faults/eco2_mute_one_stage.patch"
+build = "sh scripts/eco2_sources.sh build/eco2/src"
+fails = "rtl"
