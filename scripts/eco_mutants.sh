@@ -1,16 +1,19 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
 # eco_mutants.sh
-# Hand mutants of ECO 1 against the patched testbench
+# Hand mutants of an ECO against its patched testbench
 # ----------------------------------------------------------------------------
 
 # Usage, from the repository root: scripts/eco_mutants.sh [MUTANT_DIR]
 # Each MUTANT_DIR/*.patch applies to the patched copy. Every one must be caught.
+# SOURCES is the command that makes the patched copy in the folder given
+# after it, ECO 1's by default.
 set -eu
 
 mutants=${1:-tests/cases/eco1_mutants}
 WORK=${WORK:-build/eco1/mutants}
 THREADS=${THREADS:-4}
+SOURCES=${SOURCES:-scripts/eco_sources.sh eco/eco1}
 root=$(pwd)
 
 ls "$mutants"/*.patch > /dev/null 2>&1 || { echo "eco_mutants: no mutant in $mutants"; exit 1; }
@@ -20,7 +23,7 @@ WORK=$(cd "$WORK" && pwd)
 # Patched copy with an optional mutant on top, built and run in its own folder
 bench() {
   copy=$WORK/$1
-  scripts/eco_sources.sh eco/eco1 "$copy/src" > "$copy.sources.log" 2>&1 ||
+  $SOURCES "$copy/src" > "$copy.sources.log" 2>&1 ||
     { cat "$copy.sources.log"; echo "eco_mutants: the ECO patches do not apply"; exit 1; }
   if [ -n "$2" ] && ! patch -p1 -d "$copy/src" --batch --forward --fuzz=0 --no-backup-if-mismatch \
       --reject-file=- < "$2" > "$copy.patch.log" 2>&1; then
