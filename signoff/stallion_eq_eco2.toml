@@ -237,3 +237,15 @@ name  = "eco2_mute_one_stage"
 patch = "tests/cases/faults/eco2_mute_one_stage.patch"
 build = "sh scripts/eco2_sources.sh build/eco2/src"
 fails = "rtl"
+
+[[fault]]
+name  = "eco2_mute_gates_load"
+patch = "tests/cases/faults/eco2_mute_gates_load.patch"
+build = "sh scripts/eco2_sources.sh build/eco2/src"
+fails = "bench:run/test=counters,then=mute_outputs"
+
+[[fault]]
+name  = "eco2_mute_reset_one"
+patch = "tests/cases/faults/eco2_mute_reset_one.patch"
+build = "sh scripts/eco2_sources.sh build/eco2/src"
+fails = "bench:run/test=workload"
