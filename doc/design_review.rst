@@ -301,8 +301,46 @@ S4   serious   The tie route reaches about 2,100 pins    Sites are chosen by a p
                leaves among them.                        sites of every router or block-check                                      nets handed back.
                                                          violation. The allowance comes from the
                                                          trial.
-S5   serious   A later fix rewires a spare input, and    A later fix clears dont_touch on each     The next metal-only fix's edit  Open until a fix
-               on a dont_touch instance OpenROAD stops   spare that it takes before rewiring it    stage                           uses a spare. The
-               at the first pin (ODB-0370, ODB-0369).    (integration notes, section 12.3).                                        order is in the
-                                                                                                                                   integration notes.
+S5   serious   A later fix rewires a spare input, and    A later fix clears dont_touch on each     The next metal-only fix's edit  Fixed in run S (ECO
+               on a dont_touch instance OpenROAD stops   spare that it takes before rewiring it    stage                           2). The edit cleared
+               at the first pin (ODB-0370, ODB-0369).    (integration notes, section 12.3).                                        it on 19 spares and
+                                                                                                                                   rewired them.
+===  ========  ========================================  ========================================  ==============================  ====================
+
+
+6. Release 1.4 plan review
+==========================
+
+The plan of release 1.4 (ECO 2: an output mute in a new CONTROL register and
+the ID revision, made in metal on release 1.3's spares) was read once against
+release 1.3's files and the spare table. The table below gives its findings,
+with the run or check that covers each and its figure.
+
+===  ========  ========================================  ========================================  ==============================  ====================
+#    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
+===  ========  ========================================  ========================================  ==============================  ====================
+M1   serious   One checkout signs off release 1.3 and    The table stays release 1.3's. ECO 2      Spare configuration goals and   Fixed in run S. 19
+               1.4. Taking the used spares out of the    keeps its own list of taken spares        table check; ECO 2 clock-tree   spares listed, 3
+               spare table makes the rebuilt spare base  (eco/eco2/taken_spares.txt), and only     and floorplan checks on the     flops among them;
+               short of its 1,100 cells; leaving them    its checks read the table less that       table less the list, with a     both checks pass,
+               listed fails the clock-tree check on the  list.                                     taken flop put back on its tie  and fail with the
+               taken flops.                                                                        net as bad input                flop on its tie net.
+M2   serious   The spare configuration compares the      The spare configuration drops its         Sign-off rebuilt on the ECO 2   Fixed in run S. The
+               hand-off views with its own build, which  rebuilt entries, and the ECO 2            configuration                   ECO 2 configuration
+               fails once handoff/ holds release 1.4's.  configuration compares them.                                              compares six views.
+M3   serious   With the mute gate after the valid        The gate sits at the input of valid_out   Sign-off rtl and equiv; fault   Fixed in run S. rtl
+               register in the RTL and before it in the  of rows 3 and 4, in the RTL patch and in  eco2_mask_after_register        and equiv pass; the
+               netlist (or the reverse), equivalence     the edit, where a NAND of the reset and                                   fault fails rtl.
+               fails and the pins differ by a cycle.     the synchronized mute feeds the existing
+                                                         NOR at valid_out's D.
+M4   serious   With the mute set, out_data and           The mute masks the valid only, and the    Bench sequence mute_outputs     Fixed in run S. 1,541
+               out_index still change and muted          specification and interface state the     (after test=counters); fault    muted vectors
+               clipped vectors still count, against the  exception.                                eco2_mute_gates_load            compared, 434 and
+               interface's hold rule and the counts'                                                                               373 clipped; the
+               "delivered vector".                                                                                                 fault fails the run.
+M5   serious   OUT_MUTE resets to 0, so after power-up   Not changed, so that software of          Release 1.3's runs on the ECO   Covered in run S.
+               and scan vectors from undefined matrices  releases 1.2 and 1.3 keeps its output.    2 RTL with CONTROL never        Every run passes;
+               leave valid, and reg_rst_n alone unmutes  The specification states the mute's       written; sequences mute_reload  OUT_MUTE reset to 1
+               in the middle of a reload.                scope (section 18.3).                     and mute_resets; fault          fails test=workload.
+                                                                                                   eco2_mute_reset_one
 ===  ========  ========================================  ========================================  ==============================  ====================

@@ -1050,16 +1050,29 @@ following order:
 3. Disconnect each used input from its group's tie net (``spare_<group>_low``)
    and connect it to the fix net. Inputs left unused stay on the tie net.
 4. Connect the clock pin of each spare flop taken to its leaf net, and stitch
-   the flop into the shortest chain of its clock, next to a flop of the same
-   leaf, with its scan enable from that flop. Chain lengths then change, and
-   test patterns must be generated again.
-5. Where a new path misses hold, insert a spare HB4xp67 or HB1xp67 of the same
-   group. Macro inputs need 50 ps of hold, which the channel groups' four
-   HB4xp67 cover.
+   the flop into a chain of its own clock next to the nearest chained flop of
+   the same leaf, with its scan enable from that flop. A first synchronizer
+   stage is never taken as the neighbour, so that a new synchronizer's two
+   flops follow each other. Chain lengths then change, and test patterns must
+   be generated again.
+5. Where a new path misses hold, insert a spare HB4xp67 or HB1xp67 of the
+   nearest group. Macro inputs need 50 ps of hold, which the channel groups'
+   four HB4xp67 cover. A long new net needs spare BUFx4f along it: the 165 um
+   OUT_MUTE crossing of ECO 2 reached 331 ps of slew at SS on one INVx2, over
+   the library's 320 ps, and one spare buffer at its middle cured it.
 6. Route only the changed nets with every other net held, as the spare base
-   did, and keep every cell, fill cell and base layer in place. Sign-off's
-   frozen ``base_layers`` keep then shows any cell that was moved, resized or
-   added.
-7. Remove every used spare from the spare table that the project's clock and
-   floorplan checks read, since a listed spare flop on a real clock fails
-   them.
+   did, and keep every cell, fill cell and base layer in place. The scratch
+   router sees the held nets as special wires and misses corner spacing to
+   them, so check the whole routed block with the router's own check against
+   the start database's 109 markers, and route both nets of each new marker
+   again as ordinary nets. ECO 2 found 4 corner-spacing markers on M3 in its
+   first round and none in its second. Sign-off's frozen ``base_layers`` keep
+   then shows any cell that was moved, resized or added.
+7. Keep the spare table as the spare base's, since the spare base is rebuilt
+   from the same checkout and must place every listed spare. The fix keeps its
+   own list of the spares it took (ECO 2's is ``eco/eco2/taken_spares.txt``),
+   and its clock-tree and floorplan checks read the table less that list, so a
+   taken flop is held to every rule of an ordinary register.
+8. Compare the fix's GDS with the spare base's layer by layer. Only M1 to M7
+   and V1 to V6 may change. The list of changed layers is the fix's mask
+   list.

@@ -156,10 +156,11 @@ spares-timing-table: spares
 	scripts/eco_timing_table.sh $(ECO1_DIR)/final $(ECO1_DIR)/src/constraints $(SPARES_DIR)/final \
 	  $(ECO1_DIR)/src/constraints $(SPARES_DIR)/timing_table | tee $(SPARES_DIR)/timing_table.txt
 
-# Spare list for the chip team, generated from the final database
+# Spare list for the chip team, generated from the final database, with the
+# spares that ECO 2 took marked
 spares-list: spares
 	DB=$(SPARES_DIR)/final/$(DESIGN).odb SPARE_TABLE=$(SPARE_TABLE) LIST=doc/spare_list.csv \
-	  SPARE_GROUPS=doc/spare_groups.csv $(OPENROAD) scripts/spare_list.tcl
+	  SPARE_GROUPS=doc/spare_groups.csv TAKEN=$(ECO2_TAKEN) $(OPENROAD) scripts/spare_list.tcl
 
 spares-picture: spares
 	DB=$(SPARES_DIR)/final/$(DESIGN).odb BOXES=$(SPARES_DIR)/final/spare_boxes.txt \

@@ -35,6 +35,24 @@ stallion_eq_eco1,setup_slack_ns,0.082284
 stallion_eq_eco1,synth_cells,46751
 stallion_eq_eco1,timed_endpoints,25630
 stallion_eq_eco1,wire_length_um,235482
+stallion_eq_eco2,bench_latency_cycles,7
+stallion_eq_eco2,bench_vectors_per_lane_clock,1
+stallion_eq_eco2,bench_workload_end_ns,5709.2
+stallion_eq_eco2,bench_workload_start_ns,2887.1
+stallion_eq_eco2,cell_area_um2,6771.99
+stallion_eq_eco2,core_area_um2,19453.5
+stallion_eq_eco2,die_area_um2,20266.5
+stallion_eq_eco2,excepted_endpoints,1064
+stallion_eq_eco2,exceptions,17
+stallion_eq_eco2,hold_slack_ns,0.00816
+stallion_eq_eco2,latency_spread_cycles,0
+stallion_eq_eco2,max_delays_ns,0.941
+stallion_eq_eco2,period_ns,0.941
+stallion_eq_eco2,power_mw,69.8385
+stallion_eq_eco2,setup_slack_ns,0.0816
+stallion_eq_eco2,synth_cells,43322
+stallion_eq_eco2,timed_endpoints,25642
+stallion_eq_eco2,wire_length_um,237601
 stallion_eq_spares,bench_latency_cycles,7
 stallion_eq_spares,bench_vectors_per_lane_clock,1
 stallion_eq_spares,bench_workload_end_ns,5709.2

@@ -183,7 +183,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
-    set cell_area [expr {$cell_area + $area}]
+    # Fill and decap only take the sites that cells leave free, and a
+    # metal-only fix checks a database that already holds them
+    if {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
     lappend cells $inst
   }
 }
