@@ -246,7 +246,7 @@ signoff:
 	    eco2_command 'signoff run $(ECO2_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/eco2/signoff_full' \
 	    eco2_taken '$(MAKE) eco2-taken-check' \
 	    eco2_checks '$(MAKE) eco2-checks eco2-floorplan eco2-check-bad-inputs' \
-	    eco2_wires '$(MAKE) eco2-wires eco2-wires-bad-input eco2-timing-table' \
+	    eco2_wires '$(MAKE) eco2-wires eco2-wires-bad-input eco2-timing-table eco2-leaves' \
 	    eco2_masks '$(MAKE) eco2-masks eco2-masks-bad-input' \
 	    eco2_reach '$(MAKE) eco2-reach' \
 	    eco2_views '$(MAKE) eco2-views-check' \

@@ -6,7 +6,7 @@
 .PHONY: eco2 eco2-sources eco2-sources-bad-input eco2-edit eco2-function eco2-mutants eco2-mutants-bad-input \
         eco2-signoff eco2-checks eco2-floorplan eco2-check-bad-inputs eco2-taken-check eco2-wires \
         eco2-wires-bad-input eco2-timing-table eco2-picture eco2-handoff eco2-views-check eco2-scan \
-        eco2-reach eco2-ci
+        eco2-reach eco2-leaves eco2-ci
 
 ECO2_PATCHES     := $(sort $(wildcard eco/eco2/*.patch))
 ECO2_CONFIG      := signoff/$(DESIGN)_eco2.toml
@@ -167,8 +167,26 @@ eco2-wires-bad-input: eco2-wires
 
 # Worst setup at SS and hold at FF per clock and mode, before and after
 eco2-timing-table: eco2
-	scripts/eco_timing_table.sh $(SPARES_DIR)/final $(ECO1_DIR)/src/constraints $(ECO2_DIR)/final \
+	EXTRA_CROSSING=out_mute_crossing scripts/eco_timing_table.sh $(SPARES_DIR)/final $(ECO1_DIR)/src/constraints $(ECO2_DIR)/final \
 	  $(ECO2_DIR)/src/constraints $(ECO2_DIR)/timing_table | tee $(ECO2_DIR)/timing_table.txt
+
+# Clock-pin slew and sink arrivals of the two leaves that gained a flop, at
+# SS, TT and FF, before and after
+eco2-leaves: eco2
+	@mkdir -p $(ECO2_DIR)/leaves
+	leaves=$$(grep ' clock$$' $(ECO2_DIR)/edit/touched_nets.txt | cut -d' ' -f1 | tr '\n' ' '); \
+	[ -n "$$leaves" ] || { echo "no clock leaf in the edit's list"; exit 1; }; \
+	for side in before after; do \
+	  if [ $$side = before ]; then dir=$(SPARES_DIR)/final; sdc=$(ECO1_DIR)/src/constraints/func.sdc; \
+	  else dir=$(ECO2_DIR)/final; sdc=$(ECO2_DIR)/src/constraints/func.sdc; fi; \
+	  for corner in slow typical fast; do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typical) libs="$(TYPICAL_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    env DB=$$dir/$(DESIGN).odb CORNER=$$corner LIBS="$$libs" SDC=$$sdc SPEF=$$dir/$(DESIGN)_$$corner.spef \
+	      LEAVES="$$leaves" OUTPUT=$(ECO2_DIR)/leaves/$${side}_$$corner.txt $(OPENROAD) scripts/leaf_figures.tcl \
+	      > $(ECO2_DIR)/leaves/$${side}_$$corner.log 2>&1 || { tail -n 5 $(ECO2_DIR)/leaves/$${side}_$$corner.log; exit 1; }; \
+	    sed "s/^/$$side /" $(ECO2_DIR)/leaves/$${side}_$$corner.txt; \
+	  done; \
+	done | tee $(ECO2_DIR)/leaves/leaves.txt
 
 # Reach of the spares that remain, measured against release 1.3's bounds
 # and reported; the taken spares leave some cells out of them, which is no

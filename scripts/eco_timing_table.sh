@@ -5,7 +5,8 @@
 # ----------------------------------------------------------------------------
 
 # Usage: eco_timing_table.sh BEFORE_DIR BEFORE_SDC_DIR AFTER_DIR AFTER_SDC_DIR WORK_DIR
-# Each DIR holds a final database and its SPEF files.
+# Each DIR holds a final database and its SPEF files. EXTRA_CROSSING names a
+# crossing that only the ECO's database has (out_mute_crossing).
 set -u -o pipefail
 
 openroad_command=${OPENROAD:-openroad -no_init -no_splash -exit}
@@ -38,12 +39,12 @@ fi
 # Setup at SS and hold at FF, in ps
 printf '%-6s %-17s %-6s %8s %8s %8s\n' mode clock check before after change
 for mode in func shift; do
-  for clock in dsp_clk tap_clk reg_clk tap_busy_crossing; do
+  for clock in dsp_clk tap_clk reg_clk tap_busy_crossing ${EXTRA_CROSSING:-}; do
     for corner in slow fast; do
       check=$([ $corner = slow ] && echo setup || echo hold)
       before=$(awk -v c=$clock '$3 == c {print $4}' "$work/before_${mode}_$corner.txt")
       after=$(awk -v c=$clock '$3 == c {print $4}' "$work/after_${mode}_$corner.txt")
-      if [ $clock = tap_busy_crossing ]; then
+      if [ $clock = tap_busy_crossing ] || [ $clock = "${EXTRA_CROSSING:-}" ]; then
         [ $corner = slow ] || continue
         before=${before:-none}
       fi
@@ -58,3 +59,8 @@ for mode in func shift; do
 done
 crossing=$(awk '$3 == "tap_busy_crossing" {printf "%.1f", 941.0 - $4}' "$work/after_func_slow.txt")
 echo "tap busy crossing delay at SS: $crossing ps of the 941.0 ps bound"
+if [ -n "${EXTRA_CROSSING:-}" ]; then
+  crossing=$(awk -v c="$EXTRA_CROSSING" '$3 == c {printf "%.1f", 941.0 - $4}' "$work/after_func_slow.txt")
+  [ -n "$crossing" ] || { echo "ECO TIMING TABLE FAIL: no $EXTRA_CROSSING figure"; exit 1; }
+  echo "$EXTRA_CROSSING delay at SS: $crossing ps of the 941.0 ps bound"
+fi

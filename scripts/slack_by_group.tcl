@@ -53,4 +53,26 @@ if {[llength $crossing_start] > 0 && $delay eq "max"} {
   report_worst tap_busy_crossing [find_timing_paths -path_delay max -from $crossing_start \
     -to [get_pins u_regs.u_busy_sync.stage_1_reg/D] -group_path_count 1]
 }
+
+# ECO 2's OUT_MUTE crossing, found by its nets since the flops are spares
+proc driver_instance {net_name} {
+  set net [get_nets -quiet $net_name]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return [get_property $pin full_name]
+    }
+  }
+  return ""
+}
+set mute_register [driver_instance u_regs.out_mute_n]
+set mute_stage_1 [driver_instance u_mute_sync.stage_1_n]
+if {$mute_register ne "" && $mute_stage_1 ne "" && $delay eq "max"} {
+  regsub {/[^/]+$} $mute_register {} mute_register
+  regsub {/[^/]+$} $mute_stage_1 {} mute_stage_1
+  report_worst out_mute_crossing [find_timing_paths -path_delay max -from [get_pins $mute_register/CLK] \
+    -to [get_pins $mute_stage_1/D] -group_path_count 1]
+}
 close $stream
