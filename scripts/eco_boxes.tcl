@@ -42,7 +42,14 @@ foreach inst [$block getInsts] {
 # the picture's scale
 foreach name [read_names $::env(REROUTED_NETS)] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+  if {$net eq "NULL"} {
+    error "rerouted net $name not found"
+  }
+  # A tie net whose every load was taken keeps only its driver and no wire
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
     error "rerouted net $name has no wire"
   }
   set paths [odb::dbWirePathItr]
