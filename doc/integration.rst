@@ -18,18 +18,22 @@ The block is one flat level, ``stallion_eq``, built on ASAP7 with a seven-metal
 stack derived from the kit, at dsp_clk 1.0625 GHz (0.941 ns). It contains
 16 ``fakeregfile_64x64`` register file macros and 47,851 placed standard cells
 with 6,772.0 um2 of cell area, not counting taps, fill and decaps, of which
-1,100 cells and 156.9 um2 are tied-off spare cells (section 12). Coordinates
+1,100 cells and 156.9 um2 are spare cells (section 12), 19 of them taken by
+ECO 2 and the rest tied off. Coordinates
 are in um from the die origin at the south-west corner.
 
-These notes describe release 1.3, which is release 1.2 with spare cells
-placed into its final database. Its function, pins, placement, clock tree and
-timing are release 1.2's. Figures come from run P, ``make spares`` at commit
-3be24bd, unless another run is named, and the released views of section 9 are
-written from run P's final database. Release 1.2 was run M, ECO 1 on release
-1.1's database (release run N, commit ae5285f); release 1.1 was run J, the
-flow of commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was
-run D (release run E). Figures of the earlier releases are kept where
-releases are compared.
+These notes describe release 1.4, which is release 1.3 with ECO 2 made in
+metal on its spares: the CONTROL register with the output mute and the ID
+revision 0x03. Its placement, fill and clock tree are release 1.3's, and 19
+of the 1,100 spares now serve the fix. Figures come from run S, ``make eco2``
+on run P's database (the flow of commit 07fa402), unless another run is
+named, and the released views of section 9 are written from run S's final
+database. Release 1.3 was run P, ``make spares`` at commit 3be24bd (release
+run R, commit 9ffb647); release 1.2 was run M, ECO 1 on release 1.1's
+database (release run N, commit ae5285f); release 1.1 was run J, the flow of
+commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was run D
+(release run E). Figures of the earlier releases are kept where releases are
+compared.
 
 1.1 Release 1.4
 ---------------
@@ -622,18 +626,23 @@ another from the west edge to the east edge, and the two stages of a
 synchronizer stay next to each other, first stage ahead. Release 1.0 had the
 same flops in each chain in another order. ECO 1 inserted its busy register
 into chain 10 after a flop on the same tap_clk leaf and its two synchronizer
-stages into chain 11 after ``u_regs.reg_rdata[0]_reg``. The order of run M is
-in ``eco1/edit/scan_chains.txt`` in the build folder. The table below gives the
+stages into chain 11 after ``u_regs.reg_rdata[0]_reg``. ECO 2 inserted the
+OUT_MUTE flop into chain 11 after ``u_regs.count_base[29]_reg`` and its two
+synchronizer stages into chain 4 after ``g_row[3].g_lane[1].u_mac.valid_e2_reg``,
+all three spare flops on the leaves of those neighbours. The order of run S is
+in ``eco2/edit/scan_chains.txt`` in the build folder. The table below gives the
 chains. Every scan flop drives the chain from its inverting output, so a chain
 of odd length inverts from scan_in to scan_out.
 
 ======  =======  ==========================  ===========================
 Chains  Clock    Flops per chain             scan_out against scan_in
 ======  =======  ==========================  ===========================
-0 to 9  dsp_clk  498 or 499 (4,984 in all)   Inverted where odd
+0 to 9  dsp_clk  498 or 499, chain 4 500     Inverted where odd (chain 4
+                 (4,986 in all)              not inverted)
 10      tap_clk  312 (311 in release 1.1)    Not inverted (inverted in
                                              release 1.1)
-11      reg_clk  357 (355 in release 1.1)    Inverted
+11      reg_clk  358 (357 in releases 1.2    Not inverted (inverted in
+                 and 1.3)                    releases 1.2 and 1.3)
 ======  =======  ==========================  ===========================
 
 In shift mode scan_en and test_mode are high, the three resets are held high by
@@ -644,19 +653,20 @@ the tap store is neither read nor written during shift. Capture cycles can
 still write it and shifting scrambles the active banks, so the power-up reset
 and a reload of all 64 matrices must follow scan test.
 
-A shift simulation of run M's final netlist passed through all 12 chains with
+A shift simulation of run S's final netlist passed through all 12 chains with
 no error, and sign-off read +257.6 ps of setup at SS and +8.2 ps of hold at FF
 in shift mode.
 
 8. Timing exceptions
 ====================
 
-Sign-off counts 15 exceptions, covering 1,058 endpoints over both modes: the
-ten crossing bounds of the shared crossings constraints, which both modes
-read, and five case-analysis commands. Release 1.1 had 13, covering 1,054
-endpoints, without the two of the tap busy crossing (9 and 10). Endpoint counts
-are those of sign-off's constraint audit at SS on run M. The table below gives
-each exception.
+Sign-off counts 17 exceptions, covering 1,064 endpoints over both modes: the
+twelve crossing bounds of the shared crossings constraints, which both modes
+read, and five case-analysis commands. Releases 1.2 and 1.3 had 15, covering
+1,058 endpoints, without the two of the OUT_MUTE crossing (11 and 12), and
+release 1.1 had 13, without the two of the tap busy crossing (9 and 10).
+Endpoint counts are those of sign-off's constraint audit at SS on run S. The
+table below gives each exception.
 
 ===  =========================================  ====  =====  ==============================================
 #    Exception                                  func  shift  Reason
@@ -684,17 +694,21 @@ each exception.
                                                              (release 1.2).
 10   ``set_false_path -hold``, tap_clk to       1     1      As 9.
      reg_clk
-11   ``set_case_analysis 0`` on scan_en         0     n/a    Test controls are low in func mode.
-12   ``set_case_analysis 0`` on test_mode       0     n/a    As 11.
-13   ``set_case_analysis 1`` on scan_en         n/a   0      Shift enables every scan mux.
-14   ``set_case_analysis 1`` on test_mode       n/a   0      Shift bypasses the reset synchronizers.
-15   ``set_case_analysis 1`` on the three       n/a   0      The tester holds every reset inactive while
+11   ``set_max_delay 941``, reg_clk to dsp_clk  2     1      OUT_MUTE level into its two-flop dsp_clk
+                                                             synchronizer (release 1.4).
+12   ``set_false_path -hold``, reg_clk to       2     1      As 11.
+     dsp_clk
+13   ``set_case_analysis 0`` on scan_en         0     n/a    Test controls are low in func mode.
+14   ``set_case_analysis 0`` on test_mode       0     n/a    As 13.
+15   ``set_case_analysis 1`` on scan_en         n/a   0      Shift enables every scan mux.
+16   ``set_case_analysis 1`` on test_mode       n/a   0      Shift bypasses the reset synchronizers.
+17   ``set_case_analysis 1`` on the three       n/a   0      The tester holds every reset inactive while
      resets                                                  shifting. With the synchronizers bypassed,
                                                              the reset pins would otherwise reach the tap
                                                              readies combinationally.
 ===  =========================================  ====  =====  ==============================================
 
-The endpoints add up to 540 in func mode and 518 in shift mode. The case
+The endpoints add up to 544 in func mode and 520 in shift mode. The case
 analysis sets constants and excepts no endpoint. Every bound is 0.941 ns, and
 no false path or multicycle path is declared for setup.
 
@@ -706,10 +720,11 @@ abstract, a Liberty model for each corner and the flat constraints for each
 mode. Each begins with a line that names its generator, ``flow/views.tcl``, and
 marks the file as generated. Sign-off's rebuilt check compares each of them
 with the file that a clean build writes. The committed files are release
-1.3's, which ``make spares`` wrote from run P into ``spares/views`` of the
-build folder, and the rebuilt check of the spare configuration's sign-off on
-run P found each of them equal to the built view. The table below gives the
-released views.
+1.4's, which ``make eco2`` wrote from run S into ``eco2/views`` of the build
+folder, and the rebuilt check of ECO 2's sign-off on run S found each of them
+equal to the built view. Their timing values differ from release 1.3's by at
+most a few ps, from the rerouted nets, and the LEF abstract is unchanged.
+The table below gives the released views.
 
 =================  ===================================  =================  =====
 View               File                                 Corner             Mode
@@ -1005,7 +1020,12 @@ The spare list ``doc/spare_list.csv`` gives every spare with its master,
 group, location and the nearest ungated leaf of each clock with its distance,
 and ``doc/spare_groups.csv`` gives the same for each group's point. Both are
 written by ``scripts/spare_list.tcl`` (``make spares-list``) from the final
-database.
+database. The column taken_by_eco2 marks the 19 spares that ECO 2 took with
+the function each serves: 6 NAND2x1, 3 NOR2x1, 3 INVx2, 2 AO21x1, 1 AOI22x1
+and 1 BUFx4f from the grid groups 6, 7, 9, 11, 14 and 15 (lower row) and both
+register file groups, and 3 SDFHx1 from the leaf pairs of
+clknet_leaf_8_reg_clk and clknet_leaf_11_dsp_clk_regs. The other 1,081
+spares stay tied off; ECO 2's run record gives their reach.
 
 12.2 Reach
 ----------
