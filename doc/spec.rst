@@ -900,7 +900,9 @@ that one RTL change can bring back, as a patch in ``tests/cases/faults``, and
 requires the run or check that the review names to turn from pass to fail. The
 crossings faults are synthesized and their netlist is linked as the database,
 because that check needs no layout. The table below gives the faults. A
-sign-off run of the faults check caught all eight.
+sign-off run of the faults check caught all eight. ECO 2's configuration adds
+four faults, each a change of its RTL patch, which its sign-off run on run S
+caught (cases of the Stallion-EQ Design Review, release 1.4).
 
 ==========================  ===========================================  ========  ===================
 Patch                       Fault                                        Case      Caught by
@@ -916,6 +918,12 @@ bank_sync_one_stage         Active-bank bits into tap_clk through one    R2, R4 
                             flop
 scan_macro_enables          Macro enables not held low while scan_en     R7        test=scan
                             is high
+eco2_mask_after_register    Mute gate on out_valid after the valid       M3        RTL comparison
+                            register
+eco2_mute_one_stage         OUT_MUTE into dsp_clk through one flop       M3        RTL comparison
+eco2_mute_gates_load        The mute also gates the E6 load              M4        test=counters, then
+                                                                                   mute_outputs
+eco2_mute_reset_one         OUT_MUTE reset to 1                          M5        test=workload
 ==========================  ===========================================  ========  ===================
 
 16. RTL freeze
@@ -1140,17 +1148,52 @@ that each applies exactly.
 
 ECO 2 is made on release 1.3's final database from release 1.3's spare cells
 alone (Stallion-EQ Integration Notes, section 12). Every cell keeps its place
-and master, and only metal and via layers change.
+and master, and only metal and via layers change. The edit takes 19 spares:
+the OUT_MUTE flop from the reg_clk leaf pair nearest its pins, the two
+synchronizer flops from the dsp_clk leaf pair of the leaf between the two
+lanes' valid registers, one BUFx4f halfway along the 165 um crossing, and 13
+gates from the register file and grid groups. Each lane's mask is one NAND of
+its reset and the inverted synchronized mute, in front of the existing gate
+at the D input of ``valid_out``. The three flops join chains 11 and 4 next to
+flops of their own leaves. The 51 nets that the edit lists are routed on M2
+to M4 with every other net held, and 4 held nets beside new corner-spacing
+markers are routed again in a second round. ECO 2's run record gives the
+figures.
 
 18.6 Verification
 -----------------
 
-ECO 2's bench is a patch applied after ECO 1's bench patch. The table below
-gives its runs.
+ECO 2's bench is a patch applied after ECO 1's bench patch. The bench has
+twelve runs at most, so its four new sequences follow four existing runs
+(``+then=``), after all three resets are applied again. The mute is also
+checked at every dsp_clk edge of every run: both lanes show the same level,
+a change shows no earlier than the third dsp_clk edge after the accepting
+reg_clk edge and no later than 50 ns after it, and each muted vector is
+compared for data and index at the normal latency and counted if clipped. The
+table below gives the runs that changed.
 
-=======================  ==================================================================
-Run                      Content
-=======================  ==================================================================
-Release 1.3's runs       As in sections 15 and 17.5, with ID read as 0x5345_0302 and
-                         0x00C read and written as CONTROL
-=======================  ==================================================================
+=====================================  ==========================================================
+Run                                    Content
+=====================================  ==========================================================
+Release 1.3's runs                     As in sections 15 and 17.5, with ID read as 0x5345_0302.
+                                       The list of unmapped addresses holds 0x40C in place of
+                                       0x00C, so these runs never write CONTROL.
+test=registers, then mute              CONTROL after reset, bit 0 read back, other bits ignored,
+                                       the twelve addresses one bit away from 0x00C, 32 set and
+                                       clear rounds under full-rate traffic on both lanes, and a
+                                       write and read with dsp_clk stopped.
+test=reset_alone, then mute_resets     reg_rst_n with the mute set (unmutes), dsp_rst_n and
+                                       tap_rst_n with the mute set (kept), all three together,
+                                       and scan shift followed by reg_rst_n (unmuted).
+test=counters, then mute_outputs       All 872 golden records with the mute set over the middle
+                                       third, the three counts equal to the golden totals, and
+                                       random traffic with parity drops and clipping, muted then
+                                       unmuted.
+test=tap_busy_resets, then             All 64 matrices reloaded under traffic with the mute set
+mute_reload                            and cleared after the last swap, and a second reload
+                                       with reg_rst_n halfway through.
+=====================================  ==========================================================
+
+Nineteen hand mutants of the ECO lines (``tests/cases/eco2_mutants``) are each
+caught by the patched bench. ECO 2's sign-off configuration plants four
+faults, given in section 15.
