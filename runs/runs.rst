@@ -84,15 +84,28 @@ R       9ffb647     Clean rebuild by make  +81.9    0      +8.2    n/a       0  
                     signoff: all three
                     configurations PASS,
                     release 1.3
+S       07fa402     ECO 2 on run P's       +81.6    0      +8.2    n/a       0      n/a        47,851
+                    database: 19 spares
+                    taken, 55 nets in two
+                    route rounds, signed
+                    off (PASS, record at
+                    bd30bbc)
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
-Runs M to P have no global route stage, so their area column is empty: ECO 1 added 11
-cells and 1.7 um2 of cell area to run L's database (ECO 1 record), and the
-spare base 1,100 cells and 156.9 um2 to release 1.2's (spare base record).
+Runs M to S have no global route stage, so their area column is empty: ECO 1 added 11
+cells and 1.7 um2 of cell area to run L's database (ECO 1 record), the spare
+base 1,100 cells and 156.9 um2 to release 1.2's (spare base record), and ECO
+2 no cell to release 1.3's (ECO 2 record).
 Run O's DRC column is the count of sign-off's router check.
 
 Run records:
 
+* Run S, ECO 2 of release 1.4, is described in the ECO 2 record. Its first
+  edit drove the OUT_MUTE crossing from one inverter (331 ps of slew at SS)
+  and its first route left 3 corner-spacing markers that sign-off's routing
+  check found; the edit of 07fa402 takes one spare buffer for the crossing,
+  and the route stage checks the whole block and routes the nets of new
+  markers again.
 * Runs O and P, the spare base of release 1.3, are described in the spare
   base record. Run O's sign-off found held wires over and beside the spare
   flops' internal M2 shapes (88 LVS shorts, 274 router-check markers and one

@@ -7,78 +7,71 @@ index per dsp_clk cycle and returns the vector multiplied by that subcarrier's
 cycles later. Sixteen two-port register file macros hold an active and a shadow
 matrix for each of the 64 subcarriers; an adaptation engine writes the shadow
 matrices on tap_clk and swaps them in atomically, and a register port on reg_clk
-reports event counts, the active banks and whether the tap port is busy. The block is built flat on ASAP7 with
-a seven-metal stack derived from the installed kit, at 1.0625 GHz, and
-carries 1,100 tied-off spare cells for later metal-only fixes.
+reports event counts, the active banks and whether the tap port is busy, and
+holds a CONTROL register whose OUT_MUTE bit holds out_valid low on both lanes
+while the matrices are reloaded. The block is built flat on ASAP7 with a
+seven-metal stack derived from the installed kit, at 1.0625 GHz, and carries
+1,100 spare cells for metal-only fixes, 19 of which serve the output mute.
 
-![Routed block of release 1.1 (run J), which releases 1.2 and 1.3 keep, 311.9 x 62.4 um core: lane 0 blue, lane 1 green, input staging and bank control orange, tap update purple, register file red, clock buffers yellow, macros grey, M7 straps red](runs/layout.png)
+![Routed block of release 1.1 (run J), which releases 1.2 to 1.4 keep, 311.9 x 62.4 um core: lane 0 blue, lane 1 green, input staging and bank control orange, tap update purple, register file red, clock buffers yellow, macros grey, M7 straps red](runs/layout.png)
 
 ## Targets and measured results
 
 The table gives each target of the specification with the measured figure and
-the run that produced it. Release 1.3 is release 1.2 with 1,100 spare cells
-placed into its final database for later metal-only fixes. Run P is `make
-spares` at commit 3be24bd on release 1.2's database, signed off with SIGNOFF
-PASS (30 checks) and `--record`. Release 1.2's figures (run M, commit
-7c8105f, signed off as run N at ae5285f) are given where the spares changed
-them.
+the run that produced it. Release 1.4 is release 1.3 with ECO 2, the output
+mute and the ID revision 0x03, made in metal and vias only from release 1.3's
+spares. Run S is `make eco2` on run P's database (release 1.3's spare base)
+with the flow of commit 07fa402 and the bench of c506e68, signed off with
+SIGNOFF PASS (31 checks, `rebuilt` included) and `--record` at commit
+bd30bbc. Release 1.3's figures (run P, commit 3be24bd, signed off as release
+run R at 9ffb647) are given where ECO 2 changed them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +81.9 ps at SS (release 1.2 +82.3), hold +8.2 ps at FF, both modes, extracted | signoff and `make timing`, run P |
-| Hold floor | hold at FF not below release 1.0's +4.6 ps, both modes | +8.2 ps in func and shift | `make spares-checks`, run P |
+| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +81.6 ps at SS (release 1.3 +81.9), hold +8.2 ps at FF, both modes, extracted | signoff and `make timing`, run S |
+| Hold floor | hold at FF not below release 1.0's +4.6 ps, both modes | +8.2 ps in func and shift | `make eco2-checks`, run S |
 | Throughput | 1 vector per lane per clock | 1.0000 | bench `test=workload` on the patched RTL |
 | Latency | at most 8 cycles, fixed | 7, spread 0 | bench, every run |
-| dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | 65.0 ps over all sinks at SS, 39.2 ps at FF (release 1.2 39.1) | `make spares-checks`, run P |
-| dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 332.3 ps mean at SS (release 1.2 332.2) | `make spares-checks`, run P |
-| Ports against neighbour clocks | no negative slack; neighbours at 350 ps at SS and at 350 ps times the FF-to-SS insertion ratio at FF | pass at SS and FF (worst hold +5.2 ps, out_data[51] at FF) | `make spares-checks`, run P |
-| Crossings | bounded to one dsp_clk period | the tap busy crossing 224.3 ps of 941 ps at SS; every crossing has its listed scheme | `make spares-timing-table`, signoff `crossings`, run P |
-| SLVT share | at most 32% of cells | 1.3% (LVT 17.5%, RVT 81.2%) | `make spares-checks`, run P |
-| Strap share | at most 25% of M6 and of M7 tracks | M6 21.8%, M7 14.3% | `make spares-checks`, run P |
-| Static IR drop | at most 3% per rail | VDD 2.64%, VSS 2.43% | signoff `ir`, run P, 69.8 mW |
-| Clock-pin slew | at most 60 ps at TT | 44.9 ps worst | signoff `clocks`, run P |
-| Outline | 5:1 from 48% starting utilization, fixed at RTL freeze | die 314.064 x 64.530 um (20,266.5 um2), core 311.904 x 62.370 um, unchanged | signoff `goals` and `frozen`, run P |
-| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 47,851 placed of which 1,100 spares (release 1.2 46,751), 54.5% of core (53.7%) | final stage, run P |
-| Routing | no overflow, no violation, M1 to M7 only | 0 router violations, DRC and LVS pass | signoff, run P |
+| dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | 65.1 ps over all sinks at SS (release 1.3 65.0), 38.3 ps at FF (39.2) | `make eco2-checks`, run S |
+| dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 332.2 ps mean at SS (332.3) | `make eco2-checks`, run S |
+| Ports against neighbour clocks | no negative slack; neighbours at 350 ps at SS and at 350 ps times the FF-to-SS insertion ratio at FF | pass at SS and FF | `make eco2-checks`, run S |
+| Crossings | bounded to one dsp_clk period | the new OUT_MUTE crossing 401.6 ps of 941 ps at SS, the tap busy crossing 224.4 ps; every crossing has its listed scheme | `make eco2-timing-table`, signoff `crossings`, run S |
+| SLVT share | at most 32% of cells | 1.3% | `make eco2-checks`, run S |
+| Strap share | at most 25% of M6 and of M7 tracks | M6 21.8%, M7 14.3% | `make eco2-checks`, run S |
+| Static IR drop | at most 3% per rail | VDD 2.64%, VSS 2.43% | signoff `ir`, run S, 69.8 mW |
+| Clock-pin slew | at most 60 ps at TT, everywhere and on the two changed leaves | 50.7 ps worst, on the changed dsp_clk leaf (release 1.3 44.9 ps); the reg_clk leaf 25.0 ps | signoff `clocks`, `make eco2-leaves`, run S |
+| Outline | 5:1 from 48% starting utilization, fixed at RTL freeze | die 314.064 x 64.530 um (20,266.5 um2), core 311.904 x 62.370 um, unchanged | signoff `goals` and `frozen`, run S |
+| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 47,851 placed of which 1,100 spares (19 taken), 54.5% of core | final stage, run S |
+| Routing | no overflow, no violation, M1 to M7 only | 0 router violations, DRC and LVS pass | signoff, run S |
 | Derived stack | removals only, no shape above M7 | compare PASS, GDS layer check PASS | `make stack-compare`, gds stage |
-| Scan | 12 chains, 10 dsp, 1 tap, 1 reg | 498 or 499 flops per dsp chain, 312 tap, 357 reg (unchanged, spares in no chain); shift simulation PASS | `make spares-floorplan spares-scan`, run P |
-| Reset | no control output unknown after reset | PASS on the patched RTL | `make spares-checks` |
-| Bench | coverage 90%, mutants | patched bench, 12 runs: lines 100%, branches 100%, mutants 30 of 30 and 20 of 20 | signoff, run P |
-| Design faults | each serious review case caught | release 1.1: 8 of 8; ECO 1: 3 of 3; the spare configuration lists none | signoff `faults`, run N |
-| Hand-off views | read back against the block within 2 ps | worst 1.4 ps at SS, 1.3 ps at TT, 1.1 ps at FF (out_data[74]); abstract PASS | `make spares-views-check`, run P |
-| Power | workload | 69.8 mW (macros 32.4 mW at 2 mW each); the spares add 0.007 mW, 0.13 uW of it leakage | signoff `power`, run P |
+| Scan | 12 chains, 10 dsp, 1 tap, 1 reg | 498 or 499 flops per dsp chain (chain 4 500), 312 tap, 358 reg; shift simulation PASS | `make eco2-floorplan eco2-scan`, run S |
+| Reset | no control output unknown after reset | PASS on the patched RTL | `make eco2-checks` |
+| Bench | coverage 90%, mutants | patched bench, 12 runs: lines 100%, branches 100%, mutants 30 of 30 and 20 of 20; 19 of 19 hand mutants of the ECO lines | signoff and `make eco2-mutants`, run S |
+| Design faults | each serious review case caught | release 1.1: 8 of 8; ECO 1: 3 of 3; ECO 2: 4 of 4 | signoff `faults`, runs N and S |
+| Hand-off views | read back against the block within 2 ps | worst 1.4 ps at SS, 1.3 ps at TT, 1.1 ps at FF (out_data[74]); abstract PASS | `make eco2-views-check`, run S |
+| Power | workload | 69.839 mW (release 1.3 69.834 mW; macros 32.4 mW at 2 mW each) | signoff `power`, run S |
 
-The spare base's own goals were set from the spare table and the pin-access
-trial before its first real route and were not changed after it. Sign-off's
-frozen check compares run P's final database with release 1.2's.
+ECO 2's own goals were set from the edit stage's list before its first route
+and were not raised after it. Sign-off's frozen check compares run S's final
+database with release 1.3's.
 
-| Spare goal or keep | Goal | Run P |
+| ECO 2 goal or keep | Goal | Run S |
 |---|---|---|
-| cells_moved | 0 | 0 |
-| cells_removed | 0 | 0 |
-| cells_added | the spare table's count, 1,100 | 1,100 (0 resized) |
-| nets_rerouted | the tie nets plus the trial's listed allowance, no clock net | 104, all tie nets; the trial's last round handed back no held net; no clock net changed |
-| ports, pins, pin order, outline, placement, clock tree, logic | unchanged, spare flops listed | 0 changes |
-| Tie-net route time | | 170 s on 8 threads, against 2,144 s for the full route of release 1.1 |
+| cells_added, cells_removed, cells_resized, cells_moved | 0 | 0, 0, 0, 0 |
+| nets_rerouted | the edit's listed nets plus a listed allowance, at most 55 | 54 of 55 listed nets differ: 51 from the edit (35 logic, 10 tie, 4 scan, 2 clock leaves) and 4 held neighbours of new corner-spacing markers |
+| ports, pins, pin order, outline, base layers, clock tree | unchanged, the three taken flops listed | 0 changes |
+| Masks | metal and via layers only, fewest layers | 11 masks: M1 to M6 and V1 to V5; new wires on M2 to M4 only, M5, M6, V4 and V5 from removed old wires of three rerouted nets |
+| Spares taken | nearest free spare of each master | 19: 6 NAND2x1, 3 NOR2x1, 3 INVx2, 2 AO21x1, 1 AOI22x1, 1 BUFx4f, 3 SDFHx1 |
+| Route time | | 365 s on 8 threads in two rounds, the whole-block checks included |
 
-The spare set and its reach, measured by the project's reach script on the
-final database, are:
+![ECO 2: taken spares as black markers and rerouted wires magenta over the spare map (remaining spares blue), other cells grey, macros dark grey](runs/eco2_layout.png)
 
-| Figure | Bound | Run P |
-|---|---|---|
-| Groups | 54 groups of 17 cells (a TIELOx1 and 16 spares), 50 leaf pairs | 32 grid, 16 channel, 2 register file, 2 tap write, 2 input; leaf pairs dsp_clk 13, tap_clk 18, reg_clk 19 |
-| Spares by master | | 208 SDFHx1, 104 TIELOx1, 108 NAND2x1, 108 NOR2x1, 54 each of AOI22x1, OAI22x1, AO21x1, XOR2xp5 and BUFx4f, 108 INVx2, 140 HB4xp67, 54 HB1xp67; 156.9 um2 |
-| Any cell to a spare of each logic kind | 22 um | 19.5 um worst (to a flop) |
-| Any cell to a spare delay cell | 22 um | 18.2 um |
-| Ungated leaf driver to its second spare flop | 15 um | dsp_clk 12.6, tap_clk 13.7, reg_clk 10.7 um |
-| Sites rejected | | 14,800 candidates by the placement rules (6,733 near clock wires, 8,067 under held wires), 73 by the pin-access trial, 0 pins without access |
-
-The spare base record (`runs/spares.rst`) gives the table, the trial rounds,
-the before-and-after timing per clock and mode, the reach per unit and what
-failed, and the integration notes give the spare list and how a metal-only
-fix is ordered.
-
-![Spare base: spares as black markers, tie wires magenta, other cells grey, macros dark grey](runs/spares_layout.png)
+The ECO 2 record (`runs/eco2.rst`) gives the delta by spare with its group and
+distance, the route rounds, the mask list, the timing per clock and mode before
+and after, the new paths, the changed leaves, the reach of the remaining
+spares and what failed. The release 1.3 figures of the spare base, its goals
+and reach are in the spare base record (`runs/spares.rst`) and in the README of
+release 1.3's commit.
 
 ECO 1's figures (run M) and release 1.1's recovery targets (run J) are in
 their records and in the README of release 1.2's commit.
@@ -92,67 +85,62 @@ their records and in the README of release 1.2's commit.
 | 1.2 | ae5285f | N (clean rebuild of release 1.1 and of run M, ECO 1) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks) and ECO 1's (32 checks, lock, frozen and record included); 11 cells added, 0 moved, 28 nets routed again in 92 s; setup +82.3 ps at SS, hold +8.2 ps at FF; 46,751 cells, 6,615.1 um2; 69.8 mW; skew 65.0 ps, insertion 332.2 ps at SS; views within 1.4 ps |
 | 1.3 | 9ffb647 | R (clean rebuild of release 1.1, ECO 1 and run P, the spare base) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31) and the spare configuration's (31, lock, frozen, goals, rebuilt and record included); 1,100 spares added, 0 moved, 104 tie nets routed in 170 s; setup +81.9 ps at SS, hold +8.2 ps at FF; 47,851 cells, 6,772.0 um2; 69.8 mW; reach 19.5 um to a logic spare, 13.7 um from a leaf driver to its second spare flop; views within 1.4 ps |
 
-Release 1.0, 1.1 and 1.2 stay buildable from their commits: `git checkout
-4fb7be8`, `git checkout 9d2b5c9` or `git checkout ae5285f`, then `make
-signoff`, rebuild each with its own flow and views. In this commit `make`
-still rebuilds release 1.1's database and ECO 1 on it (release 1.2's
-database, `make eco1`), and the spare base is built on that (`make spares`).
+Release 1.0, 1.1, 1.2 and 1.3 stay buildable from their commits: `git
+checkout 4fb7be8`, `git checkout 9d2b5c9`, `git checkout ae5285f` or `git
+checkout 9ffb647`, then `make signoff`, rebuild each with its own flow and
+views. In this commit `make` still rebuilds release 1.1's database, ECO 1 on
+it (release 1.2's database, `make eco1`), the spare base on that (release
+1.3's database, `make spares`, checked against the committed placement digest
+of run R by `make spares-digest-check`), and ECO 2 on the spare base (`make
+eco2`). Release 1.3's views are in its commit; `make spares spares-handoff`
+writes them again.
 
 ## Status
 
-**Release 1.3 is signed off: SIGNOFF PASS with `--release` for all three
-configurations, release run R, commit 9ffb647.** `make signoff` from a clean
-checkout of 9ffb647 in an empty build folder, with the locked limits beside
-it, rebuilt release 1.1's database, ECO 1 on it and the spare base on that,
-and passed every step in 7,389 s (build 4,253 s): release
-1.1's configuration 30 checks with its eight faults, ECO 1's 31 and the spare
-configuration's 31 (lock, frozen, goals, rebuilt and record included), and
-every own check with its bad inputs. The spare database and views equal run
-P's byte for byte. Run Q, the same from 205e30f, had failed two of release
-1.1's fault builds for want of the run-time Liberty files in sign-off's copy,
-which 9ffb647 names (release record).
+**Release 1.4 (ECO 2) is signed off on its development build, run S, and its
+release run from a clean checkout, run T, is in progress.** Run S's sign-off
+of ECO 2's configuration passed 31 checks (antenna and levels not applicable;
+`--record` wrote its rows of `runs/signoff.csv`): the lock, `frozen` against
+release 1.3's final database with no change in ports, pins, pin order,
+outline, base layers or clock tree (the three taken flops listed), the goals
+(0 cells added, removed, resized or moved, 54 nets rerouted of at most 55),
+`equiv` of the edited netlist against the resynthesized RTL with both patch
+sets, `rtl`, `crossings` with the OUT_MUTE synchronizer, routing, DRC, LVS,
+timing, power, IR, the bench of 12 runs, coverage, mutants, gate simulation,
+four faults and `rebuilt` on the committed views. The project's own checks
+passed on run S and failed on their bad inputs: the clock-tree and floorplan
+checks with the spare table less the taken spares (a taken flop put back on
+its tie net fails both), the wire comparison with release 1.3 (54 listed nets,
+no clock net but the edit's two leaves; an unlisted clock leaf and an unlisted
+signal net fail it), the mask list (metal and vias only; a GDS with one cell
+moved fails it), the spare-base digest (a moved fill cell and a flipped spare
+fail it), the taken-spare list, the shift simulation, the view read-back and
+the 19 hand mutants (a set with a mutant that changes nothing fails).
 
-Run P's sign-off passed 30 checks on the spare database (antenna, levels,
-faults and record not applicable; `--record` wrote the spare configuration's
-rows of `runs/signoff.csv`): the lock, `frozen` against release 1.2's
-database with no change (the 208 spare flops listed), the goals (0 moved, 0
-removed, 1,100 added, 104 nets rerouted), `rebuilt` on the committed views,
-routing, DRC and LVS among them. The project's own checks passed on run P and
-failed on their bad inputs: the clock-tree and floorplan checks with the
-spare table (208 of 208 spare flops accepted; an unlisted flop with a tied
-clock and a spare flop on a clock leaf fail both), the wire comparison with
-release 1.2 (104 tie nets, no clock net; a changed clock net fails it even
-when listed), the reach measurement, the spare table comparison, the shift
-simulation and the view read-back. The RTL, testbench, golden vectors and
-ECO 1's patches are unchanged and locked. The spare configuration's record
-rows in commit 205e30f were written by run O's sign-off; run P's figures lie
-within 0.3% of them (setup 81.9 against 82.1 ps, power 69.834 against
-69.833 mW, wire length 237,057 against 236,886 um), and run P's own rows are
-committed after it.
-
-Release 1.2 (run N, commit ae5285f), release 1.1 (run L, commit 9d2b5c9) and
+The spare configuration keeps signing off release 1.3's database unchanged
+and no longer compares `handoff/`. Release 1.3 (run R, commit 9ffb647),
+release 1.2 (run N, commit ae5285f), release 1.1 (run L, commit 9d2b5c9) and
 release 1.0 (run E, commit 4fb7be8) stay as they were signed off; their views
-are in those commits. ECO 1's configuration keeps signing off release 1.2's
-database unchanged and no longer compares `handoff/`.
+are in those commits.
 
 The hand-off views are committed under `handoff/`, each marked as generated by
-`flow/views.tcl`. They are release 1.3's, written from the spare database, and
-the spare configuration's `rebuilt` check requires a clean build to write the
-same files. Their timing values differ from release 1.2's by at most 1.5 ps,
-from the coupling of the tie wires, and their area by the spares' 157.0 um2.
-The table lists them.
+`flow/views.tcl`. They are release 1.4's, written from run S's database, and
+ECO 2's `rebuilt` check requires a clean build to write the same files. The
+LEF abstract equals release 1.3's, and the timing models differ from it only
+where the rerouted nets moved a figure. The table lists them.
 
 | View | File | Make target |
 |---|---|---|
-| LEF abstract on the seven-metal stack (pins on M4 and M5, M1 to M7 obstructed over the block) | `handoff/stallion_eq.lef` | `make spares spares-handoff` |
-| Liberty timing model at SS, TT and FF, one session each | `handoff/stallion_eq_{slow,typical,fast}.lib` | `make spares spares-handoff` |
-| Flat SDC of each mode | `handoff/stallion_eq_{func,shift}.sdc` | `make spares spares-handoff` |
-| Netlist, SPEF of each corner | `build/spares/views/` | `make spares` |
-| GDS (register file macros as empty cells) | `build/spares/final/stallion_eq.gds` | `make spares` |
-| Spare list and groups (generated) | `doc/spare_list.csv`, `doc/spare_groups.csv` | `make spares-list` |
+| LEF abstract on the seven-metal stack (pins on M4 and M5, M1 to M7 obstructed over the block) | `handoff/stallion_eq.lef` | `make eco2 eco2-handoff` |
+| Liberty timing model at SS, TT and FF, one session each | `handoff/stallion_eq_{slow,typical,fast}.lib` | `make eco2 eco2-handoff` |
+| Flat SDC of each mode | `handoff/stallion_eq_{func,shift}.sdc` | `make eco2 eco2-handoff` |
+| Netlist, SPEF of each corner | `build/eco2/views/` | `make eco2` |
+| GDS (register file macros as empty cells) | `build/eco2/final/stallion_eq.gds` | `make eco2` |
+| Spare list and groups, taken spares marked (generated) | `doc/spare_list.csv`, `doc/spare_groups.csv` | `make spares-list` |
+| Spares taken by ECO 2 (generated) | `eco/eco2/taken_spares.txt` | `make eco2-taken` |
 
-The integration notes (`doc/integration.rst`) give the spare cells and how a
-metal-only fix takes them, the register change of release 1.2, the chain
+The integration notes (`doc/integration.rst`) give the register changes of
+releases 1.4 and 1.2, the spare cells and how a metal-only fix takes them, the chain
 lengths and inversion, the outline, pins, power grid, clocks, port timing,
 resets, scan, exceptions, views and the stack set-up for the chip team.
 
@@ -169,9 +157,31 @@ Not checked, or resting on estimates:
   stricter than the plan's pin access and shorts. No pin without access
   (DRT-1231) occurred, so that path of the trial is untested on this design.
 - The spare configuration lists no fault of its own; the spare rules are
-  covered by the project's checks and their bad inputs.
-- No metal-only fix has been made with the spares yet, so the order of the
-  integration notes (section 12.3) and review S5 are untested.
+  covered by the project's checks and their bad inputs. ECO 2's configuration
+  plants four.
+- ECO 2's mask list has 11 masks. Its new wires use M2 to M4 only, but three
+  existing nets that the edit had to route again (net117, net2835, net2929)
+  had M5 or M6 in their old wires, so M5, M6, V4 and V5 change by under
+  0.04 um2 each. Keeping those wires, or taking the same signals from nets
+  routed below M5, was not tried. M1 changes at the router's pin access.
+- The dsp_clk leaf that gained the two synchronizer flops was routed again on
+  M2 to M4, and its clock-pin slew rose from 31.8 to 50.7 ps at TT (limit 60
+  ps). The leaf's latest arrival rose by 4.3 ps at SS.
+- The synchronizer is two spare SDFHx1 flops (RVT), not a cell made for
+  synchronizing; its resolution time was not characterized, as for every
+  other synchronizer of the block.
+- Where ECO 2 took the last nearby spare of a kind, the remaining spares are
+  farther than release 1.3's 22 um reach bound: 26 to 67 cells in the
+  register file, bank control and east-end output buffers are up to 30.6 um
+  from an AO21x1, AOI22x1 or BUFx4f (ECO 2 record, section 6). The reach is
+  reported for ECO 2, not held to the bound.
+- The bench supports LANES = 2 only, so ID 0x5345_0301 at LANES = 1 is not
+  tested. On the RTL, scan does not shift the new flops; the netlist's shift
+  simulation covers the chains. The mute kept through dsp_rst_n and tap_rst_n
+  is caught by one bench sequence only (mute_resets).
+- The scratch router does not see corner spacing to held wires; ECO 2's route
+  stage checks the whole block with the router's own check after each round
+  and routes both nets of each new marker again, which took two rounds.
 
 - The register file macros have a typical-only Liberty view with a 10% derate,
   no power data (2 mW each is counted) and no layout in the kit, so every
@@ -219,7 +229,7 @@ judge of SIGNOFF PASS. `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: stack comparison and its bad inputs, `signoff` on lock, design, bench, coverage and mutants for release 1.1 and for ECO 1's patched copy, the spare configuration's lock with the reach and wire-comparison cases, the flow through global placement, `signoff --early` on the stitched placement, and the floorplan and scan check |
+| `make ci` | The test command: stack comparison and its bad inputs, `signoff` on lock, design, bench, coverage and mutants for release 1.1 and for ECO 1's patched copy, the spare configuration's lock with the reach and wire-comparison cases, ECO 2's lock and design with the stale-patch input, the mask-list cases and the digest cases, the flow through global placement, `signoff --early` on the stitched placement, and the floorplan and scan check |
 | `make route` | Derived stack, synthesis, floorplan, scan swap, power grid, placement, scan stitching, clock tree, global and detailed routing, each stage restarted only when its inputs' content changes |
 | `make eco` | The ECO stage on the routed database: repairs clock-pin slew over 60 ps at SS and setup or hold misses, or passes the database through |
 | `make final timing` | Fill, final database, netlist, DEF and SPEF, then the flow's extracted timing in one session for each mode and corner |
@@ -235,7 +245,12 @@ judge of SIGNOFF PASS. `build/` may be a link to a cache folder.
 | `make spares-table-check spares-trial-rejections` | Writes the spare table again from release 1.2's database and compares it with the committed one; writes the trial's rejected sites for the next build |
 | `make spares-checks spares-floorplan spares-check-bad-inputs spares-wires spares-wires-bad-input spares-reach spares-reach-bad-input spares-timing-table spares-views-check spares-scan` | Release 1.2's own checks on the spare database with the spare table, the wire comparison with release 1.2 (no clock net may change), the reach measurement, the timing table, the view read-back and the shift simulation, with their bad inputs |
 | `make spares-handoff spares-list spares-picture` | Copies the spare base's views into `handoff/`, writes the spare list under `doc/` and the spare map |
-| `make signoff` | Everything above from a clean checkout: release 1.1's database, ECO 1 and the spare base built in turn, then `signoff run --release` for each of the three configurations and every own check with its bad inputs, in four lanes side by side |
+| `make spares-digest-check spares-digest-bad-input` | Compares the rebuilt spare base, cell by cell with fill and decap, with the committed digest of release 1.3's (`spares/base_digest.txt`, written by `scripts/base_digest.tcl` from run R) |
+| `make eco2` | ECO 2 on the spare base in `build/eco2`: copy of the sources with ECO 1's and ECO 2's patches (`eco/eco2/*.patch`), synthesis of that RTL for equivalence, the edit on the spares, route rounds on M2 to M4 with every other net held and the whole-block router check, extraction, repair with spare delay cells only, final database, timing, GDS and views |
+| `make eco2-function eco2-mutants eco2-mutants-bad-input` | `signoff` on lock, design, bench, coverage and mutants of the doubly patched copy, and the hand mutants of the ECO 2 lines |
+| `make eco2-taken-check eco2-checks eco2-floorplan eco2-check-bad-inputs eco2-wires eco2-wires-bad-input eco2-timing-table eco2-leaves eco2-masks eco2-masks-bad-input eco2-reach eco2-views-check eco2-scan` | The committed taken-spare list, release 1.3's own checks on the ECO 2 database with the spare table less the taken spares, the wire comparison with release 1.3, the timing table with the OUT_MUTE crossing, the changed leaves, the mask list, the reach of the remaining spares, the view read-back and the shift simulation, with their bad inputs |
+| `make eco2-handoff eco2-taken eco2-picture` | Copies ECO 2's views into `handoff/`, writes the taken-spare list and the ECO 2 picture |
+| `make signoff` | Everything above from a clean checkout: release 1.1's database, ECO 1, the spare base and ECO 2 built in turn, then `signoff run --release` for each of the four configurations and every own check with its bad inputs, in five lanes side by side |
 | `make bench` | The testbench on the RTL with Verilator, outside `signoff` |
 
 The stack set-up serves other blocks too: `python3 scripts/setup_stack.py --kit KIT_DIR --out OUT_DIR`
@@ -247,13 +262,13 @@ checks that they only remove layers.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro/` holds the register file model |
-| `eco/eco1/` | ECO 1's patches of the RTL, the crossing constraints and the testbench |
-| `spares/` | Spare table of the spare base and the sites that the pin-access trial rejected, both generated and committed |
+| `eco/eco1/`, `eco/eco2/` | Each ECO's patches of the RTL, the crossing constraints and the testbench; ECO 2's list of the spares it took |
+| `spares/` | Spare table of the spare base, the sites that the pin-access trial rejected and the placement digest of release 1.3, all generated and committed |
 | `tb/`, `model/`, `tests/cases/` | Testbench, Python reference model, golden vectors, bad inputs of the checks and the design's faults |
 | `constraints/` | `func.sdc` and `shift.sdc`, with shared environment and crossing files |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | Stack set-up and comparison, run-time Liberty, scan stitching support, the own checks and the view check |
-| `handoff/` | Released views of release 1.3, generated by `flow/views.tcl` from the spare base's database |
-| `signoff/` | Sign-off configurations of release 1.1's database, of ECO 1 and of the spare base, with their faults, frozen tables and rebuilt views, and the locked limits |
+| `handoff/` | Released views of release 1.4, generated by `flow/views.tcl` from ECO 2's database |
+| `signoff/` | Sign-off configurations of release 1.1's database, of ECO 1, of the spare base and of ECO 2, with their faults, frozen tables and rebuilt views, and the locked limits |
 | `doc/` | Specification, interface, design review, integration notes, spare list (generated) |
 | `runs/` | Run table, run records, layout picture |
