@@ -236,13 +236,48 @@ proc rewire {inst_name pin net} {
 # Existing terms
 # ============================================================================
 
+# An existing net that gains a load is routed again on M2 to M4 and loses
+# any old wire above M4, which adds masks. Where a net of the same signal
+# stays below M5 it is taken instead: the low address bits' decode ahead of
+# its buffer, and a copy of reg_addr[3] inverted back from its inverter, since
+# the buffered reg_addr[3] runs on M5 and M6 from the east edge.
+proc wire_layers {net} {
+  set layers {}
+  if {[$net getWire] eq "NULL"} {
+    return $layers
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {![$box isVia]} {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc below_top_layer {net} {
+  set top [[[ord::get_db_tech] findLayer $::env(ECO2_TOP_LAYER)] getRoutingLevel]
+  foreach name [wire_layers $net] {
+    if {[[[ord::get_db_tech] findLayer $name] getRoutingLevel] > $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Register port decode: address fields that are zero, the two address bits
 # of CONTROL, the write and read accepts, the data bit and the reset
-set address_3 [existing_net u_regs.cell_208 A BUFx2]
+set address_3_n [existing_net u_regs.cell_208 Y INVx1]
 set address_2 [existing_net u_regs.cell_37 A BUFx2]
 set high_zero [existing_net u_regs.cell_210 A BUFx2]
 set middle_zero [existing_net u_regs.cell_210 B AND3x1]
-set low_zero [existing_net u_regs.cell_209 A BUFx2]
+set low_zero [existing_net u_regs.cell_38 Y NOR2x1]
 set write_accept [existing_net u_regs.cell_1117 B NOR2x1]
 set write_bit_0 [existing_net u_regs.cell_1118 A2 AND2x2]
 set read_accept [existing_net u_regs.cell_315 Y AND2x2]
@@ -251,10 +286,17 @@ set id_select [existing_net u_regs.cell_301 Y AND3x1]
 set data_0 [existing_net {u_regs.reg_rdata[0]_reg} D AO31x2]
 set data_8 [existing_net {u_regs.reg_rdata[8]_reg} D AND2x2]
 
-foreach {net port} [list $address_3 {reg_addr[3]} $address_2 {reg_addr[2]}] {
-  set buffer [[driver_inst $net] findITerm A]
-  if {[[$buffer getNet] getName] ne $port} {
-    error "[$net getName] does not buffer $port"
+set buffer [[driver_inst [[[driver_inst $address_3_n] findITerm A] getNet]] findITerm A]
+if {[[$buffer getNet] getName] ne {reg_addr[3]}} {
+  error "[$address_3_n getName] does not invert reg_addr[3]"
+}
+set buffer [[driver_inst $address_2] findITerm A]
+if {[[$buffer getNet] getName] ne {reg_addr[2]}} {
+  error "[$address_2 getName] does not buffer reg_addr[2]"
+}
+foreach net [list $address_3_n $address_2 $high_zero $middle_zero $low_zero] {
+  if {![below_top_layer $net]} {
+    error "[$net getName] has wires above $::env(ECO2_TOP_LAYER)"
   }
 }
 
@@ -263,6 +305,9 @@ foreach {net port} [list $address_3 {reg_addr[3]} $address_2 {reg_addr[2]}] {
 # ============================================================================
 
 set rf_kinds {register_file grid channel input tap_write}
+
+set address_3 [new_net u_regs.eco2_address_3]
+gate address_3 INVx2_ASAP7_75t_R $rf_kinds [list A $address_3_n Y $address_3]
 
 set n_address [new_net u_regs.eco2_control_bits_n]
 gate control_bits NAND2x1_ASAP7_75t_R $rf_kinds [list A $address_3 B $address_2 Y $n_address]
@@ -325,6 +370,31 @@ foreach register $valid_registers {
   set reset_n [existing_net $d_gate B INVx1]
   lappend valid_gates $d_gate [[[driver_inst $reset_n] findITerm A] getNet]
 }
+
+# Both lanes' reset nets buffer the same synchronized dsp reset. A lane whose
+# own copy has wires above the top layer takes the other lane's.
+set lane_resets [lmap {gate reset} $valid_gates {set reset}]
+set valid_gates [lmap {gate reset} $valid_gates {
+  if {![below_top_layer $reset]} {
+    set other ""
+    foreach candidate $lane_resets {
+      if {[below_top_layer $candidate]} {
+        set other $candidate
+      }
+    }
+    if {$other eq ""} {
+      error "no lane reset net stays below $::env(ECO2_TOP_LAYER)"
+    }
+    if {[[driver_inst $reset] findITerm A] eq "NULL" ||
+        [[[driver_inst $reset] findITerm A] getNet] ne [[[driver_inst $other] findITerm A] getNet]} {
+      error "[$reset getName] and [$other getName] do not buffer the same net"
+    }
+    puts "ECO 2: $gate takes [$other getName] in place of [$reset getName], which has wires above $::env(ECO2_TOP_LAYER)"
+    set reset $other
+  }
+  list $gate $reset
+}]
+set valid_gates [concat {*}$valid_gates]
 
 # The leaf pair of the ungated dsp_clk leaf nearest the two valid registers
 set middle_x 0

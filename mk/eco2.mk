@@ -38,7 +38,7 @@ sources:
 # touched nets written before any route
 edit: sources
 	$(call run_stage,edit,flow/eco2_edit.tcl $(OPENROAD_COMMON) $(RELEASE_DB) $(RELEASE_CHAINS) $(SPARE_TABLE), \
-	  $(OPENROAD_SETTINGS) CROSSING_SPAN_UM,env SPARE_TABLE=$(SPARE_TABLE) $(OPENROAD) flow/eco2_edit.tcl)
+	  $(OPENROAD_SETTINGS) CROSSING_SPAN_UM ECO2_TOP_LAYER,env SPARE_TABLE=$(SPARE_TABLE) $(OPENROAD) flow/eco2_edit.tcl)
 	grep -v -F -f <(grep -v '^#' $(BUILD_DIR)/edit/taken_spares.txt | cut -d' ' -f1 | sed 's/^/  /;s/$$/ /') \
 	  $(SPARE_TABLE) > $(BUILD_DIR)/edit/spare_table_free.txt
 
