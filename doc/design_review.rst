@@ -303,7 +303,7 @@ S4   serious   The tie route reaches about 2,100 pins    Sites are chosen by a p
                                                          trial.
 S5   serious   A later fix rewires a spare input, and    A later fix clears dont_touch on each     The next metal-only fix's edit  Fixed in run S (ECO
                on a dont_touch instance OpenROAD stops   spare that it takes before rewiring it    stage                           2). The edit cleared
-               at the first pin (ODB-0370, ODB-0369).    (integration notes, section 12.3).                                        it on 19 spares and
+               at the first pin (ODB-0370, ODB-0369).    (integration notes, section 12.3).                                        it on 20 spares and
                                                                                                                                    rewired them.
 ===  ========  ========================================  ========================================  ==============================  ====================
 
@@ -319,7 +319,7 @@ with the run or check that covers each and its figure.
 ===  ========  ========================================  ========================================  ==============================  ====================
 #    Severity  Failing case                              Fix, or reason for none                   Covered by                      Status
 ===  ========  ========================================  ========================================  ==============================  ====================
-M1   serious   One checkout signs off release 1.3 and    The table stays release 1.3's. ECO 2      Spare configuration goals and   Fixed in run S. 19
+M1   serious   One checkout signs off release 1.3 and    The table stays release 1.3's. ECO 2      Spare configuration goals and   Fixed in run S. 20
                1.4. Taking the used spares out of the    keeps its own list of taken spares        table check; ECO 2 clock-tree   spares listed, 3
                spare table makes the rebuilt spare base  (eco/eco2/taken_spares.txt), and only     and floorplan checks on the     flops among them;
                short of its 1,100 cells; leaving them    its checks read the table less that       table less the list, with a     both checks pass,

@@ -18,7 +18,7 @@ The block is one flat level, ``stallion_eq``, built on ASAP7 with a seven-metal
 stack derived from the kit, at dsp_clk 1.0625 GHz (0.941 ns). It contains
 16 ``fakeregfile_64x64`` register file macros and 47,851 placed standard cells
 with 6,772.0 um2 of cell area, not counting taps, fill and decaps, of which
-1,100 cells and 156.9 um2 are spare cells (section 12), 19 of them taken by
+1,100 cells and 156.9 um2 are spare cells (section 12), 20 of them taken by
 ECO 2 and the rest tied off. Coordinates
 are in um from the die origin at the south-west corner.
 
@@ -1020,12 +1020,12 @@ The spare list ``doc/spare_list.csv`` gives every spare with its master,
 group, location and the nearest ungated leaf of each clock with its distance,
 and ``doc/spare_groups.csv`` gives the same for each group's point. Both are
 written by ``scripts/spare_list.tcl`` (``make spares-list``) from the final
-database. The column taken_by_eco2 marks the 19 spares that ECO 2 took with
-the function each serves: 6 NAND2x1, 3 NOR2x1, 3 INVx2, 2 AO21x1, 1 AOI22x1
-and 1 BUFx4f from the grid groups 6, 7, 9, 11, 14 and 15 (lower row) and both
-register file groups, and 3 SDFHx1 from the leaf pairs of
-clknet_leaf_8_reg_clk and clknet_leaf_11_dsp_clk_regs. The other 1,081
-spares stay tied off; ECO 2's run record gives their reach.
+database. The column taken_by_eco2 marks the 20 spares that ECO 2 took with
+the function each serves: 6 NAND2x1, 3 NOR2x1, 4 INVx2, 2 AO21x1, 1 AOI22x1
+and 1 BUFx4f from the lower grid groups 7, 9, 11, 14 and 15 and register file
+group 1, and 3 SDFHx1 from the leaf pairs of clknet_leaf_8_reg_clk and
+clknet_leaf_11_dsp_clk_regs. The other 1,080 spares stay tied off; ECO 2's
+run record gives their reach.
 
 12.2 Reach
 ----------
@@ -1084,10 +1084,14 @@ following order:
    did, and keep every cell, fill cell and base layer in place. The scratch
    router sees the held nets as special wires and misses corner spacing to
    them, so check the whole routed block with the router's own check against
-   the start database's 109 markers, and route both nets of each new marker
-   again as ordinary nets. ECO 2 found 4 corner-spacing markers on M3 in its
-   first round and none in its second. Sign-off's frozen ``base_layers`` keep
-   then shows any cell that was moved, resized or added.
+   the start database's 109 markers, and route every net of each new marker
+   again as an ordinary net. ECO 2 found 7 markers in its first round (3
+   corner spacing on M3, 4 end-of-line on M4 along a rerouted clock leaf) and
+   none in its second. A net that gains a load is routed again on the fix's
+   layers and loses its old wires above them, which adds masks, so take the
+   same signal from a net routed below them where one exists. Sign-off's
+   frozen ``base_layers`` keep then shows any cell that was moved, resized or
+   added.
 7. Keep the spare table as the spare base's, since the spare base is rebuilt
    from the same checkout and must place every listed spare. The fix keeps its
    own list of the spares it took (ECO 2's is ``eco/eco2/taken_spares.txt``),

@@ -1148,15 +1148,15 @@ that each applies exactly.
 
 ECO 2 is made on release 1.3's final database from release 1.3's spare cells
 alone (Stallion-EQ Integration Notes, section 12). Every cell keeps its place
-and master, and only metal and via layers change. The edit takes 19 spares:
+and master, and only metal and via layers change. The edit takes 20 spares:
 the OUT_MUTE flop from the reg_clk leaf pair nearest its pins, the two
 synchronizer flops from the dsp_clk leaf pair of the leaf between the two
-lanes' valid registers, one BUFx4f halfway along the 165 um crossing, and 13
+lanes' valid registers, one BUFx4f halfway along the 165 um crossing, and 14
 gates from the register file and grid groups. Each lane's mask is one NAND of
-its reset and the inverted synchronized mute, in front of the existing gate
-at the D input of ``valid_out``. The three flops join chains 11 and 4 next to
-flops of their own leaves. The 51 nets that the edit lists are routed on M2
-to M4 with every other net held, and 4 held nets beside new corner-spacing
+the dsp reset and the inverted synchronized mute, in front of the existing
+gate at the D input of ``valid_out``. The three flops join chains 11 and 4
+next to flops of their own leaves. The 49 nets that the edit lists are routed
+on M2 to M4 with every other net held, and 3 held nets beside new spacing
 markers are routed again in a second round. ECO 2's run record gives the
 figures.
 

@@ -84,12 +84,16 @@ R       9ffb647     Clean rebuild by make  +81.9    0      +8.2    n/a       0  
                     signoff: all three
                     configurations PASS,
                     release 1.3
-S       07fa402     ECO 2 on run P's       +81.6    0      +8.2    n/a       0      n/a        47,851
-                    database: 19 spares
-                    taken, 55 nets in two
-                    route rounds, signed
-                    off (PASS, record at
-                    bd30bbc)
+S1      07fa402     ECO 2 on run P's       +81.6    0      +8.2    n/a       0      n/a        47,851
+                    database: 19 spares,
+                    54 nets in two route
+                    rounds, signed off
+                    (PASS), 11 masks
+S       57ee944     ECO 2 with same-       +81.7    0      +8.2    n/a       0      n/a        47,851
+                    signal nets below M5:
+                    20 spares, 51 nets,
+                    9 masks, signed off
+                    (PASS, --record)
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Runs M to S have no global route stage, so their area column is empty: ECO 1 added 11
@@ -100,12 +104,14 @@ Run O's DRC column is the count of sign-off's router check.
 
 Run records:
 
-* Run S, ECO 2 of release 1.4, is described in the ECO 2 record. Its first
-  edit drove the OUT_MUTE crossing from one inverter (331 ps of slew at SS)
-  and its first route left 3 corner-spacing markers that sign-off's routing
-  check found; the edit of 07fa402 takes one spare buffer for the crossing,
-  and the route stage checks the whole block and routes the nets of new
-  markers again.
+* Runs S1 and S, ECO 2 of release 1.4, are described in the ECO 2 record.
+  The first edit drove the OUT_MUTE crossing from one inverter (331 ps of
+  slew at SS) and its first route left 3 corner-spacing markers that
+  sign-off's routing check found; run S1 takes one spare buffer for the
+  crossing, and its route stage checks the whole block and routes the nets
+  of new markers again. Run S1's route removed M5 and M6 wires of three
+  existing nets (11 masks); run S takes the same signals from nets below M5
+  (9 masks).
 * Runs O and P, the spare base of release 1.3, are described in the spare
   base record. Run O's sign-off found held wires over and beside the spare
   flops' internal M2 shapes (88 LVS shorts, 274 router-check markers and one

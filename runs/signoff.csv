@@ -48,11 +48,11 @@ stallion_eq_eco2,hold_slack_ns,0.00816
 stallion_eq_eco2,latency_spread_cycles,0
 stallion_eq_eco2,max_delays_ns,0.941
 stallion_eq_eco2,period_ns,0.941
-stallion_eq_eco2,power_mw,69.8385
-stallion_eq_eco2,setup_slack_ns,0.0816
+stallion_eq_eco2,power_mw,69.8383
+stallion_eq_eco2,setup_slack_ns,0.081668
 stallion_eq_eco2,synth_cells,43322
 stallion_eq_eco2,timed_endpoints,25642
-stallion_eq_eco2,wire_length_um,237601
+stallion_eq_eco2,wire_length_um,237576
 stallion_eq_spares,bench_latency_cycles,7
 stallion_eq_spares,bench_vectors_per_lane_clock,1
 stallion_eq_spares,bench_workload_end_ns,5709.2

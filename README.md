@@ -11,7 +11,7 @@ reports event counts, the active banks and whether the tap port is busy, and
 holds a CONTROL register whose OUT_MUTE bit holds out_valid low on both lanes
 while the matrices are reloaded. The block is built flat on ASAP7 with a
 seven-metal stack derived from the installed kit, at 1.0625 GHz, and carries
-1,100 spare cells for metal-only fixes, 19 of which serve the output mute.
+1,100 spare cells for metal-only fixes, 20 of which serve the output mute.
 
 ![Routed block of release 1.1 (run J), which releases 1.2 to 1.4 keep, 311.9 x 62.4 um core: lane 0 blue, lane 1 green, input staging and bank control orange, tap update purple, register file red, clock buffers yellow, macros grey, M7 straps red](runs/layout.png)
 
@@ -21,27 +21,26 @@ The table gives each target of the specification with the measured figure and
 the run that produced it. Release 1.4 is release 1.3 with ECO 2, the output
 mute and the ID revision 0x03, made in metal and vias only from release 1.3's
 spares. Run S is `make eco2` on run P's database (release 1.3's spare base)
-with the flow of commit 07fa402 and the bench of c506e68, signed off with
-SIGNOFF PASS (31 checks, `rebuilt` included) and `--record` at commit
-bd30bbc. Release 1.3's figures (run P, commit 3be24bd, signed off as release
+with the flow of commit 57ee944 and the bench of c506e68, signed off with
+SIGNOFF PASS (31 checks, `rebuilt` included) and `--record`. Release 1.3's figures (run P, commit 3be24bd, signed off as release
 run R at 9ffb647) are given where ECO 2 changed them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +81.6 ps at SS (release 1.3 +81.9), hold +8.2 ps at FF, both modes, extracted | signoff and `make timing`, run S |
+| dsp_clk | 1.0625 GHz (0.941 ns) at SS, 5% OCV, 28/8 ps uncertainty | setup +81.7 ps at SS (release 1.3 +81.9), hold +8.2 ps at FF, both modes, extracted | signoff and `make timing`, run S |
 | Hold floor | hold at FF not below release 1.0's +4.6 ps, both modes | +8.2 ps in func and shift | `make eco2-checks`, run S |
 | Throughput | 1 vector per lane per clock | 1.0000 | bench `test=workload` on the patched RTL |
 | Latency | at most 8 cycles, fixed | 7, spread 0 | bench, every run |
 | dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | 65.1 ps over all sinks at SS (release 1.3 65.0), 38.3 ps at FF (39.2) | `make eco2-checks`, run S |
 | dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 332.2 ps mean at SS (332.3) | `make eco2-checks`, run S |
 | Ports against neighbour clocks | no negative slack; neighbours at 350 ps at SS and at 350 ps times the FF-to-SS insertion ratio at FF | pass at SS and FF | `make eco2-checks`, run S |
-| Crossings | bounded to one dsp_clk period | the new OUT_MUTE crossing 401.6 ps of 941 ps at SS, the tap busy crossing 224.4 ps; every crossing has its listed scheme | `make eco2-timing-table`, signoff `crossings`, run S |
+| Crossings | bounded to one dsp_clk period | the new OUT_MUTE crossing 353.9 ps of 941 ps at SS, the tap busy crossing 224.4 ps; every crossing has its listed scheme | `make eco2-timing-table`, signoff `crossings`, run S |
 | SLVT share | at most 32% of cells | 1.3% | `make eco2-checks`, run S |
 | Strap share | at most 25% of M6 and of M7 tracks | M6 21.8%, M7 14.3% | `make eco2-checks`, run S |
 | Static IR drop | at most 3% per rail | VDD 2.64%, VSS 2.43% | signoff `ir`, run S, 69.8 mW |
-| Clock-pin slew | at most 60 ps at TT, everywhere and on the two changed leaves | 50.7 ps worst, on the changed dsp_clk leaf (release 1.3 44.9 ps); the reg_clk leaf 25.0 ps | signoff `clocks`, `make eco2-leaves`, run S |
+| Clock-pin slew | at most 60 ps at TT, everywhere and on the two changed leaves | 53.2 ps worst, on the changed dsp_clk leaf (release 1.3 44.9 ps worst, that leaf 31.8 ps); the reg_clk leaf 24.2 ps | signoff `clocks`, `make eco2-leaves`, run S |
 | Outline | 5:1 from 48% starting utilization, fixed at RTL freeze | die 314.064 x 64.530 um (20,266.5 um2), core 311.904 x 62.370 um, unchanged | signoff `goals` and `frozen`, run S |
-| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 47,851 placed of which 1,100 spares (19 taken), 54.5% of core | final stage, run S |
+| Size | about 50,000 placed cells, LANES 1 or 2 | LANES = 2, 47,851 placed of which 1,100 spares (20 taken), 54.5% of core | final stage, run S |
 | Routing | no overflow, no violation, M1 to M7 only | 0 router violations, DRC and LVS pass | signoff, run S |
 | Derived stack | removals only, no shape above M7 | compare PASS, GDS layer check PASS | `make stack-compare`, gds stage |
 | Scan | 12 chains, 10 dsp, 1 tap, 1 reg | 498 or 499 flops per dsp chain (chain 4 500), 312 tap, 358 reg; shift simulation PASS | `make eco2-floorplan eco2-scan`, run S |
@@ -49,7 +48,7 @@ run R at 9ffb647) are given where ECO 2 changed them.
 | Bench | coverage 90%, mutants | patched bench, 12 runs: lines 100%, branches 100%, mutants 30 of 30 and 20 of 20; 19 of 19 hand mutants of the ECO lines | signoff and `make eco2-mutants`, run S |
 | Design faults | each serious review case caught | release 1.1: 8 of 8; ECO 1: 3 of 3; ECO 2: 4 of 4 | signoff `faults`, runs N and S |
 | Hand-off views | read back against the block within 2 ps | worst 1.4 ps at SS, 1.3 ps at TT, 1.1 ps at FF (out_data[74]); abstract PASS | `make eco2-views-check`, run S |
-| Power | workload | 69.839 mW (release 1.3 69.834 mW; macros 32.4 mW at 2 mW each) | signoff `power`, run S |
+| Power | workload | 69.838 mW (release 1.3 69.834 mW; macros 32.4 mW at 2 mW each) | signoff `power`, run S |
 
 ECO 2's own goals were set from the edit stage's list before its first route
 and were not raised after it. Sign-off's frozen check compares run S's final
@@ -58,11 +57,11 @@ database with release 1.3's.
 | ECO 2 goal or keep | Goal | Run S |
 |---|---|---|
 | cells_added, cells_removed, cells_resized, cells_moved | 0 | 0, 0, 0, 0 |
-| nets_rerouted | the edit's listed nets plus a listed allowance, at most 55 | 54 of 55 listed nets differ: 51 from the edit (35 logic, 10 tie, 4 scan, 2 clock leaves) and 4 held neighbours of new corner-spacing markers |
+| nets_rerouted | the edit's listed nets plus a listed allowance, at most 55 | 51 of 52 listed nets differ: 49 from the edit (35 logic, 8 tie, 4 scan, 2 clock leaves) and 3 held neighbours of new spacing markers |
 | ports, pins, pin order, outline, base layers, clock tree | unchanged, the three taken flops listed | 0 changes |
-| Masks | metal and via layers only, fewest layers | 11 masks: M1 to M6 and V1 to V5; new wires on M2 to M4 only, M5, M6, V4 and V5 from removed old wires of three rerouted nets |
-| Spares taken | nearest free spare of each master | 19: 6 NAND2x1, 3 NOR2x1, 3 INVx2, 2 AO21x1, 1 AOI22x1, 1 BUFx4f, 3 SDFHx1 |
-| Route time | | 365 s on 8 threads in two rounds, the whole-block checks included |
+| Masks | metal and via layers only, fewest layers | 9 masks: M1 to M5 and V1 to V4; new wires on M2 to M4 only, M5 and V4 from the old wire of one held net handed back (run S1, which routed three nets with M5 and M6 wires again, changed 11) |
+| Spares taken | nearest free spare of each master | 20: 6 NAND2x1, 3 NOR2x1, 4 INVx2, 2 AO21x1, 1 AOI22x1, 1 BUFx4f, 3 SDFHx1 |
+| Route time | | 361 s on 8 threads in two rounds, the whole-block checks included |
 
 ![ECO 2: taken spares as black markers and rerouted wires magenta over the spare map (remaining spares blue), other cells grey, macros dark grey](runs/eco2_layout.png)
 
@@ -103,14 +102,14 @@ of ECO 2's configuration passed 31 checks (antenna and levels not applicable;
 `--record` wrote its rows of `runs/signoff.csv`): the lock, `frozen` against
 release 1.3's final database with no change in ports, pins, pin order,
 outline, base layers or clock tree (the three taken flops listed), the goals
-(0 cells added, removed, resized or moved, 54 nets rerouted of at most 55),
+(0 cells added, removed, resized or moved, 51 nets rerouted of at most 55),
 `equiv` of the edited netlist against the resynthesized RTL with both patch
 sets, `rtl`, `crossings` with the OUT_MUTE synchronizer, routing, DRC, LVS,
 timing, power, IR, the bench of 12 runs, coverage, mutants, gate simulation,
 four faults and `rebuilt` on the committed views. The project's own checks
 passed on run S and failed on their bad inputs: the clock-tree and floorplan
 checks with the spare table less the taken spares (a taken flop put back on
-its tie net fails both), the wire comparison with release 1.3 (54 listed nets,
+its tie net fails both), the wire comparison with release 1.3 (51 listed nets,
 no clock net but the edit's two leaves; an unlisted clock leaf and an unlisted
 signal net fail it), the mask list (metal and vias only; a GDS with one cell
 moved fails it), the spare-base digest (a moved fill cell and a flipped spare
@@ -159,22 +158,23 @@ Not checked, or resting on estimates:
 - The spare configuration lists no fault of its own; the spare rules are
   covered by the project's checks and their bad inputs. ECO 2's configuration
   plants four.
-- ECO 2's mask list has 11 masks. Its new wires use M2 to M4 only, but three
-  existing nets that the edit had to route again (net117, net2835, net2929)
-  had M5 or M6 in their old wires, so M5, M6, V4 and V5 change by under
-  0.04 um2 each. Keeping those wires, or taking the same signals from nets
-  routed below M5, was not tried. M1 changes at the router's pin access.
+- ECO 2's mask list has 9 masks. Its new wires use M2 to M4 only, and the
+  edit takes same-signal nets routed below M5, but a held net (net2929) that
+  a spacing marker handed back had an M5 wire, so M5 and V4 change by under
+  0.02 um2. Keeping a handed-back net's wires above M4 was not tried. M1
+  changes at the router's pin access.
 - The dsp_clk leaf that gained the two synchronizer flops was routed again on
-  M2 to M4, and its clock-pin slew rose from 31.8 to 50.7 ps at TT (limit 60
-  ps). The leaf's latest arrival rose by 4.3 ps at SS.
+  M2 to M4, and its clock-pin slew rose from 31.8 to 53.2 ps at TT (limit 60
+  ps) and to 58.6 ps at SS. The leaf's latest arrival rose by 5.2 ps at SS.
 - The synchronizer is two spare SDFHx1 flops (RVT), not a cell made for
   synchronizing; its resolution time was not characterized, as for every
   other synchronizer of the block.
 - Where ECO 2 took the last nearby spare of a kind, the remaining spares are
-  farther than release 1.3's 22 um reach bound: 26 to 67 cells in the
-  register file, bank control and east-end output buffers are up to 30.6 um
-  from an AO21x1, AOI22x1 or BUFx4f (ECO 2 record, section 6). The reach is
-  reported for ECO 2, not held to the bound.
+  farther than release 1.3's 22 um reach bound: in the register file, the
+  bank control and the east-end output buffers up to 67 cells of a kind are
+  up to 31.0 um from a NAND2x1, NOR2x1, INVx2, AO21x1, AOI22x1 or BUFx4f
+  (ECO 2 record, section 6). The reach is reported for ECO 2, not held to
+  the bound.
 - The bench supports LANES = 2 only, so ID 0x5345_0301 at LANES = 1 is not
   tested. On the RTL, scan does not shift the new flops; the netlist's shift
   simulation covers the chains. The mute kept through dsp_rst_n and tap_rst_n
