@@ -26,7 +26,7 @@ These notes describe release 1.4, which is release 1.3 with ECO 2 made in
 metal on its spares: the CONTROL register with the output mute and the ID
 revision 0x03. Its placement, fill and clock tree are release 1.3's, and 19
 of the 1,100 spares now serve the fix. Figures come from run S, ``make eco2``
-on run P's database (the flow of commit 07fa402), unless another run is
+on run P's database (the flow of commit 57ee944), unless another run is
 named, and the released views of section 9 are written from run S's final
 database. Release 1.3 was run P, ``make spares`` at commit 3be24bd (release
 run R, commit 9ffb647); release 1.2 was run M, ECO 1 on release 1.1's
