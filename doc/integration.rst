@@ -24,7 +24,7 @@ are in um from the die origin at the south-west corner.
 
 These notes describe release 1.4, which is release 1.3 with ECO 2 made in
 metal on its spares: the CONTROL register with the output mute and the ID
-revision 0x03. Its placement, fill and clock tree are release 1.3's, and 19
+revision 0x03. Its placement, fill and clock tree are release 1.3's, and 20
 of the 1,100 spares now serve the fix. Figures come from run S, ``make eco2``
 on run P's database (the flow of commit 57ee944), unless another run is
 named, and the released views of section 9 are written from run S's final
