@@ -104,7 +104,7 @@ eco2-sources-bad-input:
 # The spare base first, then the ECO's synthesis for equivalence, its stages,
 # views and reports
 eco2: spares
-	$(ECO2_MAKE) synth fill final timing gds views
+	$(ECO2_MAKE) sources synth fill final timing gds views
 
 eco2-function: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
