@@ -2,7 +2,62 @@
 Release runs
 =============
 
-1. Release 1.3, runs Q and R
+1. Release 1.4, runs T and U
+============================
+
+Release 1.4 is the spare base of release 1.3 with ECO 2 made in metal on its
+spares (run S, ``make eco2`` at 57ee944, signed off with ``--record``). Run T
+is ``make signoff`` from a clean checkout of 57ee944 in an empty build folder,
+beside the locked limits. Its build stopped after 4,086 s in ECO 2's
+synthesis, which read the patched sources before the stage that copies them
+had run; the development build had held the copy from earlier stages. Commit
+1494093 makes ``make eco2`` copy the sources first and changes nothing else.
+
+Run U is ``make signoff`` from a clean checkout of 1494093 in an empty build
+folder, beside the locked limits, on 8 OpenROAD threads with sign-off at four
+jobs. It built release 1.1's database, ECO 1 on it, the spare base on that
+and ECO 2 on the spare base in 4,921 s, and then ran five lanes side by side.
+Every step passed. With ``--release``, release 1.1's configuration passed 30
+checks with its eight faults, ECO 1's 31, the spare configuration's 30 (it no
+longer compares the views) and ECO 2's 32 (lock, frozen, goals, faults 4 of
+4, rebuilt and record included). The rebuilt spare database equals run R's
+byte for byte, and the placement digest check passed; the ECO 2 database
+equals run S's byte for byte, and the committed views equal the built ones.
+The whole run took 8,217 s. The table below gives the steps of the lanes.
+
+.. code-block:: text
+
+   command         PASS, 1,167 s
+   stack           PASS, 2 s
+   floorplan       PASS, 18 s
+   checks          PASS, 352 s
+   scan            PASS, 152 s
+   records         PASS, 252 s
+   views           PASS, 1,721 s
+   eco1_command    PASS, 2,099 s
+   eco1_checks     PASS, 250 s
+   eco1_views      PASS, 652 s
+   eco1_scan       PASS, 60 s
+   eco1_mutants    PASS, 235 s
+   spares_command  PASS, 987 s
+   spares_table    PASS, 3 s
+   spares_checks   PASS, 257 s
+   spares_wires    PASS, 62 s
+   spares_reach    PASS, 32 s
+   spares_views    PASS, 640 s
+   spares_scan     PASS, 56 s
+   spares_digest   PASS, 10 s
+   eco2_command    PASS, 1,037 s
+   eco2_taken      PASS, 0 s
+   eco2_checks     PASS, 233 s
+   eco2_wires      PASS, 167 s
+   eco2_masks      PASS, 420 s
+   eco2_reach      PASS, 11 s
+   eco2_views      PASS, 645 s
+   eco2_scan       PASS, 60 s
+   eco2_mutants    PASS, 336 s
+
+2. Release 1.3, runs Q and R
 ============================
 
 Release 1.3 is release 1.2's database with the spare base (run P, ``make
@@ -84,7 +139,7 @@ byte for byte. The table below gives its steps.
    spares_views    PASS, 643 s
    spares_scan     PASS, 51 s
 
-2. Release 1.2, run N
+3. Release 1.2, run N
 =====================
 
 Release 1.2 is release 1.1's database with ECO 1 (run M, ``make eco1`` at
@@ -136,7 +191,7 @@ busy crossing at 224.2 ps of 941 ps, skew 65.0 ps and mean insertion 332.2 ps
 at SS, views within 1.4 ps. CI (``.ci/run`` from a fresh clone of 3b62706 with
 an empty HOME) passed its six steps in 525 s.
 
-3. Release 1.1, runs K and L
+4. Release 1.1, runs K and L
 ============================
 
 Release 1.1 is run J's flow (commit e20d42e) with its views committed at
@@ -202,7 +257,7 @@ The view read-back's worst difference was 1.4 ps at SS, 1.3 ps at TT and
 1.1 ps at FF (out_data[74]), within 2 ps. Each check failed on each of its
 bad inputs.
 
-4. Release 1.0, run E
+5. Release 1.0, run E
 =====================
 
 Run E is `make signoff` from a clean checkout of commit 4fb7be8, in an empty

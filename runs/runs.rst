@@ -94,6 +94,13 @@ S       57ee944     ECO 2 with same-       +81.7    0      +8.2    n/a       0  
                     20 spares, 51 nets,
                     9 masks, signed off
                     (PASS, --record)
+T       57ee944     Clean rebuild by make  n/a      n/a    n/a     n/a       n/a    n/a        n/a
+                    signoff: stopped in
+                    ECO 2's synthesis
+U       1494093     Clean rebuild by make  +81.7    0      +8.2    n/a       0      n/a        47,851
+                    signoff: all four
+                    configurations PASS,
+                    release 1.4
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Runs M to S have no global route stage, so their area column is empty: ECO 1 added 11
@@ -111,7 +118,8 @@ Run records:
   crossing, and its route stage checks the whole block and routes the nets
   of new markers again. Run S1's route removed M5 and M6 wires of three
   existing nets (11 masks); run S takes the same signals from nets below M5
-  (9 masks).
+  (9 masks). Runs T and U, the clean rebuilds of release 1.4, are described
+  in the release record.
 * Runs O and P, the spare base of release 1.3, are described in the spare
   base record. Run O's sign-off found held wires over and beside the spare
   flops' internal M2 shapes (88 LVS shorts, 274 router-check markers and one

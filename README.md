@@ -83,6 +83,7 @@ their records and in the README of release 1.2's commit.
 | 1.1 | 9d2b5c9 | L (clean rebuild of run J) | SIGNOFF PASS with `--release` (31 checks, lock included); setup +82.4 ps at SS, hold +8.2 ps at FF; 46,740 cells, 6,613.4 um2; 69.8 mW; 1,970 hold cells; skew 65.0 ps, insertion 332.2 ps at SS; views within 1.4 ps |
 | 1.2 | ae5285f | N (clean rebuild of release 1.1 and of run M, ECO 1) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks) and ECO 1's (32 checks, lock, frozen and record included); 11 cells added, 0 moved, 28 nets routed again in 92 s; setup +82.3 ps at SS, hold +8.2 ps at FF; 46,751 cells, 6,615.1 um2; 69.8 mW; skew 65.0 ps, insertion 332.2 ps at SS; views within 1.4 ps |
 | 1.3 | 9ffb647 | R (clean rebuild of release 1.1, ECO 1 and run P, the spare base) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31) and the spare configuration's (31, lock, frozen, goals, rebuilt and record included); 1,100 spares added, 0 moved, 104 tie nets routed in 170 s; setup +81.9 ps at SS, hold +8.2 ps at FF; 47,851 cells, 6,772.0 um2; 69.8 mW; reach 19.5 um to a logic spare, 13.7 um from a leaf driver to its second spare flop; views within 1.4 ps |
+| 1.4 | 1494093 | U (clean rebuild of release 1.1, ECO 1, the spare base and run S, ECO 2) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31), the spare configuration's (30) and ECO 2's (32, lock, frozen, goals, faults, rebuilt and record included); 20 spares taken, 0 cells added, removed, resized or moved, 51 nets rerouted in 361 s, 9 masks (metal and vias only); setup +81.7 ps at SS, hold +8.2 ps at FF; OUT_MUTE crossing 353.9 ps of 941 ps; 47,851 cells; 69.8 mW; views within 1.4 ps; clean `make signoff` 8,217 s |
 
 Release 1.0, 1.1, 1.2 and 1.3 stay buildable from their commits: `git
 checkout 4fb7be8`, `git checkout 9d2b5c9`, `git checkout ae5285f` or `git
@@ -96,9 +97,20 @@ writes them again.
 
 ## Status
 
-**Release 1.4 (ECO 2) is signed off on its development build, run S, and its
-release run from a clean checkout, run T, is in progress.** Run S's sign-off
-of ECO 2's configuration passed 31 checks (antenna and levels not applicable;
+**Release 1.4 is signed off: SIGNOFF PASS with `--release` for all four
+configurations, release run U, commit 1494093.** `make signoff` from a clean
+checkout of 1494093 in an empty build folder, with the locked limits beside
+it, rebuilt release 1.1's database, ECO 1 on it, the spare base on that and
+ECO 2 on the spare base, and passed every step in 8,217 s (build 4,921 s):
+release 1.1's configuration 30 checks with its eight faults, ECO 1's 31, the
+spare configuration's 30 and ECO 2's 32 (lock, frozen, goals, faults 4 of 4,
+rebuilt and record included), and every own check with its bad inputs. The
+rebuilt spare base equals run R's byte for byte and its placement digest;
+the ECO 2 database equals run S's and the committed views the built ones.
+Run T, the same from 57ee944, stopped in the build because ECO 2's synthesis
+ran before its sources were copied, which 1494093 fixes (release record).
+
+Run S's sign-off of ECO 2's configuration passed 31 checks (antenna and levels not applicable;
 `--record` wrote its rows of `runs/signoff.csv`): the lock, `frozen` against
 release 1.3's final database with no change in ports, pins, pin order,
 outline, base layers or clock tree (the three taken flops listed), the goals
