@@ -7,7 +7,8 @@ raises the ID revision to 0x03, made in metal and vias only on release 1.3's
 final database from its spares. Run S is ``make eco2`` on run P's database
 (the spare base, byte for byte run R's) with the flow of commit 57ee944 and
 the bench of commit c506e68, 8 OpenROAD threads, signed off with
-``--record``. Run S1 is the first build of the same edit at commit 07fa402;
+``--record``. Release run U rebuilt it byte for byte from a clean checkout
+of 1494093 (release record). Run S1 is the first build of the same edit at commit 07fa402;
 it passed sign-off too, but its route removed M5 and M6 wires of three
 existing nets (section 3). The figures below are sign-off's on run S's
 database, the flow's own timing sessions and the project's checks.
@@ -213,7 +214,9 @@ clknet_leaf_8_reg_clk        FF      21     19.9 -> 20.3 ps    77.8 -> 78.5 ps
 Over the whole block the worst clock-pin slew at TT is 53.2 ps (limit 60),
 on the changed dsp_clk leaf. The project's clock-tree check gives 65.1 ps of
 dsp_clk skew over all sinks at SS (release 1.3 65.0) and 38.3 ps at FF, and
-332.2 ps of mean insertion at SS (332.3) and 200.1 ps at FF.
+332.2 ps of mean insertion at SS (332.3) and 200.1 ps at FF. That check
+runs at SS and FF only, so skew and mean insertion at TT were not measured;
+at TT only the two leaves' slew and arrivals above were.
 
 6. Other targets
 ================
