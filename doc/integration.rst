@@ -612,8 +612,9 @@ reg_rst_n  reg_clk   4 cycles (40 ns)             A request held from before rel
 
 dsp_rst_n and tap_rst_n asserted together for 32 ns also clear the active
 banks, so all subcarriers then read bank 0. All three asserted together for
-60 ns form the power-up reset, which also clears the event counters. The tap
-store is not reset, so each matrix must be written and swapped before use.
+60 ns form the power-up reset, which also clears the event counters. Resets
+that overlap do so for at least the minimum length of their combination. The
+tap store is not reset, so each matrix must be written and swapped before use.
 
 7.2 Scan
 --------

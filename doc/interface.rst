@@ -177,7 +177,8 @@ The tap port transfers on tap_clk edges. Its rules are:
 * A write and a swap that transfer at the same edge are ordered write first.
 * From the edge after a swap is accepted until the swap completes, both readies
   are low. A swap completes at most 24 tap_clk cycles after it is accepted,
-  provided both clocks run and tap_rst_n stays high.
+  provided both clocks run and tap_rst_n stays high. If dsp_clk stops, the
+  swap completes at most 24 tap_clk cycles after dsp_clk runs again.
 * Apart from an outstanding swap and the reset cycles of section 8, both
   readies are high.
 * The readies are register outputs and never depend on this cycle's inputs.
@@ -322,9 +323,9 @@ base is saved on reg_clk. A clear sets the base to the synchronized count at the
 edge that accepts the write, so the cleared register reads 0 plus the events
 that follow. Counts wrap from 65,535 to 0.
 
-A read shows every event that occurred at least 50 ns before the edge that
-accepts it. Events in the last 50 ns may or may not be included. The moment of
-each event is defined as follows:
+A read shows every event that occurred, and was followed by two dsp_clk
+edges, at least 50 ns before the edge that accepts it. Events in the last 50 ns
+may or may not be included. The moment of each event is defined as follows:
 
 * a parity error occurs at the capture of the dropped vector,
 * a saturation occurs when the saturated vector appears at the south pins,
@@ -346,13 +347,15 @@ dsp_clk is stopped, leaves TAP_BUSY at 1 until dsp_clk runs again and the swap
 completes. dsp_rst_n alone does not hold the readies low, because the swap
 receiver goes on serving swaps during that reset.
 
-The bit is taken from one tap_clk register that holds the inverted ready,
-through a two-flop synchronizer on reg_clk. A read therefore shows the state of
-the readies at some time between 50 ns and two reg_clk periods before the edge
-that accepts it. A read accepted at least 50 ns after the readies change shows
-the new value, and one accepted within 50 ns of the change shows either value. A
-ready pulse of one tap_clk cycle between back-to-back swaps may not be seen at
-all.
+The bit is taken through a two-flop synchronizer on reg_clk from one tap_clk
+register that loads the inverted ready at each tap_clk edge, so the register
+follows the readies one tap_clk edge late. A read shows that register at some
+time between 50 ns and two reg_clk periods before the edge that accepts it. A
+read accepted at least 50 ns after the tap_clk edge that follows a change of
+the readies shows the new value, and one accepted within 50 ns of that edge
+shows either value. While tap_clk is stopped, the bit may show the readies from
+before its last edge. A ready pulse of one tap_clk cycle between back-to-back
+swaps may not be seen at all.
 
 The table below gives what each reset does to the bit.
 
@@ -394,6 +397,8 @@ that sets OUT_MUTE and to one that clears it. The rule at the pins is:
   once one vector follows the new setting every later one does too, until the
   next write changes the bit. The vectors that appear together on both lanes
   always follow the same setting.
+
+If dsp_clk stops within those 50 ns, they are counted from when it runs again.
 
 A write with the value that OUT_MUTE already holds changes nothing. A read of
 CONTROL returns the bit as written from the first request accepted after the
@@ -452,8 +457,8 @@ subcarrier's swap
 Both lanes valid with the same       Lane 0 is served, lane 1 is dropped and PARITY_COUNT1 counts 1,
 parity or the same index             as in section 4.
 Register read racing a count         Order free for events in the last 50 ns, as in section 6.3.
-Register read racing a change of     Either value within 50 ns of the change, as in section 6.4.
-the tap readies
+Register read racing a change of     Either value within 50 ns of the tap_clk edge that follows the
+the tap readies                      change, as in section 6.4.
 Write of CONTROL and vectors at the  Vectors sampled at the south pins within 50 ns after the accepting
 south pins                           edge follow either setting, as in section 6.5.
 Register read racing a swap          ACTIVE_BANK may show the bit before or after the flip inside the
@@ -462,10 +467,12 @@ Register read racing a swap          ACTIVE_BANK may show the bit before or afte
 Clear racing an event                Order free. The event is either inside the base and not counted, or
                                      after it and counted. A CLEAR bit and STATUS bit 1 have the same
                                      effect on PARITY_COUNT1.
-Joint reset of dsp_rst_n and         Every subcarrier reads bank 0 from the clear on, with whatever bank 0
-tap_rst_n                            holds. A write accepted just before the tap reset may still land.
-                                     ACTIVE_BANK reads 0 and SWAP_COUNT is unchanged. No swap flips while
-                                     the clear is active. Every matrix is rewritten and swapped before use.
+Joint reset of dsp_rst_n and         Every subcarrier reads bank 0 from the clear on, with whatever bank
+tap_rst_n                            0 holds. A write accepted just before the tap reset may still land.
+                                     ACTIVE_BANK reads 0 in every read accepted 50 ns or more after both
+                                     resets are asserted, until the next swap, and SWAP_COUNT is
+                                     unchanged. No swap flips while the clear is active. Every matrix is
+                                     rewritten and swapped before use.
 A reset and a transfer               As in section 8.
 ===================================  ====================================================================
 
@@ -491,13 +498,15 @@ in_valid (dsp_rst_n)      A vector captured at edge 1 (1 or 2)      Vectors capt
                           out_valid can be high after edges 1 and
                           2 (and 3) and is low after edge 3 (4)
                           until release.
-tap_wr_ready and          Readies that were high stay high at       Both readies are low up to edge 3 (4). They rise at
-tap_swap_ready            edges 1 and 2 (1 to 3). A transfer at     the first edge at which the synchronized
-(tap_rst_n)               one of these edges completes its          acknowledge is low and no swap is in the pipeline,
-                          handshake, but its write may or may not   which after a reset of the minimum length is edge 3
-                          reach the shadow bank, and its swap may   (4). They are high at edge 6 at the latest, so the
-                          or may not flip its own subcarrier. Both  first transfer can be accepted between edges 4 and
-                          readies are low from edge 3 (4) on.       6.
+tap_wr_ready and          Readies that were high stay high at       Both readies are low up to edge 3 (4). They rise
+tap_swap_ready            edges 1 and 2 (1 to 3), unless a swap     at the first edge at which the synchronized
+(tap_rst_n)               accepted at edge 1 lowers them as in      acknowledge is low and no swap is in the pipeline,
+                          section 5.1. A transfer at one of these   which after a reset of the minimum length is edge
+                          edges completes its handshake, but its    3 (4). They are high at edge 6 at the latest, so
+                          write may or may not reach the shadow     the first transfer can be accepted between edges 4
+                          bank, and its swap may or may not flip    and 6.
+                          its own subcarrier. Both readies are low
+                          from edge 3 (4) on.
 reg_ack (reg_rst_n)       A request accepted at edge 1 or 2 (3) is  A request held from before release is accepted at
                           acknowledged. reg_ack is low after edge   edge 3 (4) and acknowledged at edge 4 (5). Every
                           3 (4) until release.                      count then reads 0 plus the events since release.

@@ -298,9 +298,10 @@ reg_rst_n are also synchronized to dsp_clk for the joint clears below. When
 test_mode is high the synchronizers are bypassed by the pin.
 
 A reset of one domain alone never changes which matrix is read. The table below
-gives what each reset and each combination clears, and its minimum length. All
-three clocks must run while a reset is asserted, and resets may be released in
-any order.
+gives what each reset and each combination clears, and its minimum length.
+Resets that overlap do so for at least the minimum length of their
+combination. All three clocks must run while a reset is asserted, and resets
+may be released in any order.
 
 ==========================  ==========================  ============================================
 Resets asserted             Minimum length              Effect
