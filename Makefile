@@ -79,8 +79,10 @@ libs: platform
 
 PLATFORM_FILES  := $(TECH_LEF) $(TRACKS_TCL) $(LAYER_RC_TCL) $(MACRO_LIB) $(MACRO_LEF) \
                    $(CELL_LEFS) $(SLOW_LIBS) $(FAST_LIBS)
-OPENROAD_COMMON := flow/common.tcl $(PLATFORM_FILES) $(FUNC_SDC) constraints/environment.sdc \
-                   constraints/crossings.sdc
+# The mode's constraints with the files that they source, from the same folder:
+# an ECO's or a grade's copy, whose crossings differ from the repository's
+OPENROAD_COMMON := flow/common.tcl $(PLATFORM_FILES) $(FUNC_SDC) $(dir $(FUNC_SDC))environment.sdc \
+                   $(dir $(FUNC_SDC))crossings.sdc
 
 SYNTH_NETLIST   := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB    := $(BUILD_DIR)/floorplan/$(DESIGN).odb
@@ -260,6 +262,7 @@ signoff:
 	    eco2_taken '$(MAKE) eco2-taken-check' \
 	    eco2_checks '$(MAKE) eco2-checks eco2-floorplan eco2-check-bad-inputs' \
 	    eco2_wires '$(MAKE) eco2-wires eco2-wires-bad-input eco2-timing-table eco2-leaves' \
+	    eco2_gray '$(MAKE) eco2-gray-bound eco2-gray-bound-bad-input' \
 	    eco2_masks '$(MAKE) eco2-masks eco2-masks-bad-input' \
 	    eco2_reach '$(MAKE) eco2-reach' \
 	    eco2_views '$(MAKE) eco2-views-check' \

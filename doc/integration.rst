@@ -473,8 +473,11 @@ The three clocks are mutually asynchronous. Every crossing is a two-flop
 synchronizer on a level, a Gray-coded count or the swap handshake, except the
 held swap index, which is stable while it is read. Crossings and the three
 reset inputs are bounded to one dsp_clk period (0.941 ns) with ``set_max_delay
--ignore_clock_latency`` and have their hold check cut. Section 8 lists these
-exceptions.
+-ignore_clock_latency`` and have their hold check cut. Each of the 64 Gray
+count bits into reg_clk is bounded tighter, to 841 ps from the clock pin of
+its flop, so that the bits of two steps on consecutive dsp_clk edges reach
+their synchronizers in order (Stallion-EQ Specification, section 19.4).
+Section 8 lists these exceptions.
 
 6. Port timing
 ==============
@@ -1125,7 +1128,7 @@ Item                            1.0625 GHz (release 1.4)        1.25 GHz (releas
 ==============================  ==============================  ======================================
 dsp_clk period                  0.941 ns                        0.800 ns
 Crossing and reset bounds       941 ps                          800 ps
-Gray count bits into reg_clk    941 ps                          700 ps
+Gray count bits into reg_clk    841 ps                          700 ps
 Released views                  ``handoff/``                    ``handoff/1250/``, same file names
 Power, IR drop and grid         Section 4                       Section 13.3
 Setup at SS, hold at FF         +81.7 ps, +8.2 ps               +17.8 ps, +7.1 ps
@@ -1248,13 +1251,13 @@ A north neighbour whose port registers are clocked later than 350 ps takes
 the difference off the input side, which is the tighter one at this grade.
 
 The timing exceptions are those of section 8, with each ``set_max_delay`` at
-800 ps in place of 941 ps, and one more bound. Two steps of an event count can
-fall on consecutive dsp_clk edges 800 ps apart, and the crossing bound leaves
-out up to 80 ps of skew between the launching flops, so a bit of the later
-step could reach its synchronizer first. The 64 Gray count bits (four counts
-of 16) are therefore bounded to 800 - 80 - 20 = 700 ps from their flops' clock
-pins to reg_clk (Stallion-EQ Specification, section 19.4). The table below
-gives the bounds.
+800 ps in place of 941 ps, and the Gray count bound at 700 ps in place of 841
+ps. Two steps of an event count can fall on consecutive dsp_clk edges 800 ps
+apart, and the crossing bound leaves out up to 80 ps of skew between the
+launching flops, so a bit of the later step could reach its synchronizer
+first. The 64 Gray count bits (four counts of 16) are therefore bounded to
+800 - 80 - 20 = 700 ps from their flops' clock pins to reg_clk (Stallion-EQ
+Specification, section 19.4). The table below gives the bounds.
 
 ==================  ============================================  ================================
 #                   Paths                                         Bound
@@ -1263,7 +1266,7 @@ gives the bounds.
                     clocks
 2, 4, 6, 8, 10, 12  Hold cuts on the same paths                   As in section 8
 13 to 17            Case analysis in each mode                    As in section 8
-18                  The 64 Gray count bits, from their flops'     700 ps, tighter than exception 7
+18                  The 64 Gray count bits, from their flops'     700 ps in place of 841 ps
                     clock pins to reg_clk
 ==================  ============================================  ================================
 

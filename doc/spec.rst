@@ -398,9 +398,11 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. Timing is
 signed off at SS (0.63 V, 100 C) and FF, with 5% OCV. The crossings between
 clocks and the reset inputs are constrained with ``set_max_delay
 -ignore_clock_latency`` of one dsp_clk period (0.941 ns) and ``set_false_path
--hold``. Every crossing is a two-flop synchronizer on a level, a Gray-coded
-count or the swap handshake. The held swap index of section 5.2 is the one
-crossing without a synchronizer.
+-hold``. Each Gray-coded count bit is bounded tighter, to 0.841 ns from the
+clock pin of its flop to reg_clk, by the rule of section 19.4. Every crossing
+is a two-flop synchronizer on a level, a Gray-coded count or the swap
+handshake. The held swap index of section 5.2 is the one crossing without a
+synchronizer.
 
 The block has two modes. The table below gives the static test inputs in each.
 
@@ -1225,7 +1227,7 @@ Item                            Release 1.4, 1.0625 GHz         Release 1.5, 1.2
 dsp_clk in func                 0.941 ns                        0.800 ns
 Internal stage budget at SS     913 ps                          772 ps
 Crossings and reset inputs      Bounded to 0.941 ns             Bounded to 0.800 ns
-Gray-coded count bits           0.941 ns, as every crossing     0.700 ns into reg_clk (section 19.4)
+Gray-coded count bits           0.841 ns into reg_clk           0.700 ns into reg_clk (section 19.4)
 Macro power assumption          2 mW per macro                  2.353 mW per macro (2 mW x 1.25 /
                                                                 1.0625)
 Power grid                      Section 10                      Strengthened from the grade's IR map
@@ -1418,9 +1420,12 @@ is held back as margin::
 
 Every Gray count bit is bounded to 0.700 ns from the clock pin of its flop to
 reg_clk, on top of the 0.800 ns bound of every crossing. Under it the 780 ps
-route of the case above fails timing. The other crossings carry levels whose
-bits have no order to keep, or the held swap index, which is stable while it
-is read, so they keep one period.
+route of the case above fails timing. The rule holds at either period. At
+release 1.4's 0.941 ns it gives 941 - 80 - 20 = 841 ps, and release 1.4's
+constraints bound the same 64 bits to 0.841 ns, on top of its 0.941 ns
+crossing bound. The other crossings carry levels whose bits have no order to
+keep, or the held swap index, which is stable while it is read, so they keep
+one period.
 
 19.5 Spare cells
 ----------------

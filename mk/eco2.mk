@@ -6,7 +6,7 @@
 .PHONY: eco2 eco2-sources eco2-sources-bad-input eco2-edit eco2-function eco2-mutants eco2-mutants-bad-input \
         eco2-signoff eco2-checks eco2-floorplan eco2-check-bad-inputs eco2-taken-check eco2-wires \
         eco2-wires-bad-input eco2-timing-table eco2-picture eco2-handoff eco2-views-check eco2-scan \
-        eco2-reach eco2-leaves eco2-ci
+        eco2-reach eco2-leaves eco2-gray-bound eco2-gray-bound-bad-input eco2-ci
 
 ECO2_PATCHES     := $(sort $(wildcard eco/eco2/*.patch))
 ECO2_CONFIG      := signoff/$(DESIGN)_eco2.toml
@@ -169,6 +169,34 @@ eco2-wires-bad-input: eco2-wires
 eco2-timing-table: eco2
 	EXTRA_CROSSING=out_mute_crossing scripts/eco_timing_table.sh $(SPARES_DIR)/final $(ECO1_DIR)/src/constraints $(ECO2_DIR)/final \
 	  $(ECO2_DIR)/src/constraints $(ECO2_DIR)/timing_table | tee $(ECO2_DIR)/timing_table.txt
+
+# Every Gray count bit into reg_clk at SS, in both modes, against the bound
+# of the Specification, section 19.4, at 0.941 ns: 941 - 80 - 20 = 841 ps.
+# The flops are found in the database, 16 for each of the LANES + 2 counts.
+ECO2_GRAY_BOUND_PS := 841.0
+ECO2_GRAY_DIR      := $(ECO2_DIR)/gray_bound
+GRAY_BOUND          = env DB=$(ECO2_DIR)/final/$(DESIGN).odb SPEF=$(ECO2_DIR)/final/$(DESIGN)_slow.spef \
+                      BOUND_PS=$(ECO2_GRAY_BOUND_PS) BITS=$$(( 16 * ($(LANES) + 2) )) $(OPENROAD) scripts/gray_bound.tcl
+
+eco2-gray-bound: eco2
+	@mkdir -p $(ECO2_GRAY_DIR)
+	@for mode in func shift; do \
+	  SDC=$(ECO2_DIR)/src/constraints/$$mode.sdc MODE=$$mode OUTPUT=$(ECO2_GRAY_DIR)/$$mode.txt \
+	    $(GRAY_BOUND) > $(ECO2_GRAY_DIR)/$$mode.log 2>&1 \
+	    || { grep -E '^GRAY|Error' $(ECO2_GRAY_DIR)/$$mode.log | head -n 20; exit 1; }; \
+	  cat $(ECO2_GRAY_DIR)/$$mode.txt; \
+	done
+
+# Release 1.4's constraints as they were before the bound, ECO 2's patches
+# without gray_bound.patch, must fail on every count bit
+eco2-gray-bound-bad-input: eco2
+	rm -rf $(ECO2_GRAY_DIR)/bad && mkdir -p $(ECO2_GRAY_DIR)/bad/patches
+	cp $(filter-out %/gray_bound.patch,$(ECO2_PATCHES)) $(ECO2_GRAY_DIR)/bad/patches/
+	scripts/eco2_sources.sh $(ECO2_GRAY_DIR)/bad/src $(ECO2_GRAY_DIR)/bad/patches > $(ECO2_GRAY_DIR)/bad/sources.log
+	if SDC=$(ECO2_GRAY_DIR)/bad/src/constraints/func.sdc MODE=func OUTPUT=$(ECO2_GRAY_DIR)/bad/func.txt \
+	  $(GRAY_BOUND) > $(ECO2_GRAY_DIR)/bad/func.log 2>&1; then echo "constraints without the bound passed"; exit 1; fi
+	test $$(grep -c "carries a bound of 941.0 ps, over 841.0 ps" $(ECO2_GRAY_DIR)/bad/func.log) -eq $$(( 16 * ($(LANES) + 2) ))
+	@echo "eco2-gray-bound-bad-input: every count bit failed under the one-period bound"
 
 # Clock-pin slew and sink arrivals of the two leaves that gained a flop, at
 # SS, TT and FF, before and after
