@@ -27,8 +27,8 @@ metal on its spares: the CONTROL register with the output mute and the ID
 revision 0x03. Its placement, fill and clock tree are release 1.3's, and 20
 of the 1,100 spares now serve the fix. Figures come from run S, ``make eco2``
 on run P's database (the flow of commit 57ee944), unless another run is
-named, and the released views of section 9 are written from run S's final
-database. Release 1.3 was run P, ``make spares`` at commit 3be24bd (release
+named, and the released views of section 9 are written from run W's rebuild
+of that database, which is not byte for byte the same (section 9). Release 1.3 was run P, ``make spares`` at commit 3be24bd (release
 run R, commit 9ffb647); release 1.2 was run M, ECO 1 on release 1.1's
 database (release run N, commit ae5285f); release 1.1 was run J, the flow of
 commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was run D
@@ -664,13 +664,14 @@ in shift mode.
 8. Timing exceptions
 ====================
 
-Sign-off counts 17 exceptions, covering 1,064 endpoints over both modes: the
-twelve crossing bounds of the shared crossings constraints, which both modes
-read, and five case-analysis commands. Releases 1.2 and 1.3 had 15, covering
-1,058 endpoints, without the two of the OUT_MUTE crossing (11 and 12), and
-release 1.1 had 13, without the two of the tap busy crossing (9 and 10).
-Endpoint counts are those of sign-off's constraint audit at SS on run S. The
-table below gives each exception.
+Sign-off counts 18 exceptions, covering 1,192 endpoints over both modes: the
+thirteen crossing bounds of the shared crossings constraints, which both modes
+read, and five case-analysis commands. Release 1.4's constraints of run U had
+17, covering 1,064 endpoints, without the Gray count bound (18), releases 1.2
+and 1.3 had 15, covering 1,058 endpoints, without the two of the OUT_MUTE
+crossing (11 and 12), and release 1.1 had 13, without the two of the tap busy
+crossing (9 and 10). Endpoint counts are those of sign-off's constraint audit
+at SS on run W. The table below gives each exception.
 
 ===  =========================================  ====  =====  ==============================================
 #    Exception                                  func  shift  Reason
@@ -710,11 +711,20 @@ table below gives each exception.
      resets                                                  shifting. With the synchronizers bypassed,
                                                              the reset pins would otherwise reach the tap
                                                              readies combinationally.
+18   ``set_max_delay 841`` from the clock pins  64    64     Each count can step on two consecutive dsp_clk
+     of the 64 Gray count flops to reg_clk                   edges, and exception 7 leaves out up to 80 ps
+                                                             of skew between the launching flops, so a bit
+                                                             of the later step could reach its synchronizer
+                                                             first and a sample would read a code that the
+                                                             count never held. The bound is the period less
+                                                             the skew, less 20 ps (Stallion-EQ
+                                                             Specification, section 19.4).
 ===  =========================================  ====  =====  ==============================================
 
-The endpoints add up to 544 in func mode and 520 in shift mode. The case
-analysis sets constants and excepts no endpoint. Every bound is 0.941 ns, and
-no false path or multicycle path is declared for setup.
+The endpoints add up to 608 in func mode and 584 in shift mode. The case
+analysis sets constants and excepts no endpoint. Every bound is 0.941 ns but
+exception 18's 0.841 ns, and no false path or multicycle path is declared for
+setup.
 
 9. Views
 ========
@@ -724,11 +734,15 @@ abstract, a Liberty model for each corner and the flat constraints for each
 mode. Each begins with a line that names its generator, ``flow/views.tcl``, and
 marks the file as generated. Sign-off's rebuilt check compares each of them
 with the file that a clean build writes. The committed files are release
-1.4's, which ``make eco2`` wrote from run S into ``eco2/views`` of the build
-folder, and the rebuilt check of ECO 2's sign-off on run S found each of them
-equal to the built view. Their timing values differ from release 1.3's by at
-most a few ps, from the rerouted nets, and the LEF abstract is unchanged.
-The table below gives the released views.
+1.4's, which ``make eco2`` wrote into ``eco2/views`` of the build folder from
+the rebuilt ECO 2 database of run W, with the Gray count bound of section 8
+in the constraints. That database is not byte for byte run S's: the
+placement of two rows differs, and so does the tap_clk net at the port
+(13.57 fF against 13.65 fF of input capacitance at SS), so the models'
+tap_clk arcs differ from those written from run S by at most 9.7 ps at SS,
+4.0 ps at TT and 2.4 ps at FF, and the constraints name another register as
+the tap_clk ports' reference. The LEF abstract is unchanged. The table below
+gives the released views.
 
 =================  ===================================  =================  =====
 View               File                                 Corner             Mode
@@ -748,13 +762,13 @@ folder.
 =================  ============================================  ===========
 View               File in the build folder                      Target
 =================  ============================================  ===========
-GDS                ``spares/final/stallion_eq.gds``              make spares
-DEF                ``spares/final/stallion_eq.def``              make spares
-Netlist            ``spares/views/stallion_eq.v``                make spares
-Parasitics         ``spares/views/stallion_eq_CORNER.spef``      make spares
+GDS                ``eco2/final/stallion_eq.gds``                make eco2
+DEF                ``eco2/final/stallion_eq.def``                make eco2
+Netlist            ``eco2/views/stallion_eq.v``                  make eco2
+Parasitics         ``eco2/views/stallion_eq_CORNER.spef``        make eco2
 =================  ============================================  ===========
 
-CORNER stands for slow, typical or fast. ``spares/views/stallion_eq_CORNER_model.sdc``
+CORNER stands for slow, typical or fast. ``eco2/views/stallion_eq_CORNER_model.sdc``
 holds the constraints that each model is written with, and is intermediate,
 not released. The GDS holds the kit's layout of all standard cells and no
 shape on M8, M9 or their vias. The kit has no layout for

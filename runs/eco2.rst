@@ -265,3 +265,68 @@ nearest one (worst at output242), and in the bank control 67 cells are up to
 * The reach script fails against release 1.3's bounds where the taken spares
   were the nearest of their kind. For ECO 2 it is a measurement: its figures
   are reported and only a run that measures nothing fails.
+
+8. Gray count bound (runs W and X)
+==================================
+
+Release 1.4's crossing constraints bounded every path from dsp_clk to reg_clk,
+the 64 Gray count bits among them, by one dsp_clk period (941 ps) with
+``-ignore_clock_latency``. That bound does not keep the order of the bits of
+two count steps on consecutive dsp_clk edges: with up to 80 ps of skew
+between the launching flops, a bit of the later step can reach its
+synchronizer before a bit of the earlier one, and a reg_clk sample between
+them reads a code that the count never held (Stallion-EQ Specification,
+section 19.4). ``eco/eco2/gray_bound.patch``, applied after ECO 2's patches,
+bounds each count bit from the clock pin of its flop to reg_clk to
+941 - 80 - 20 = 841 ps. The other crossings were read for the same cause: the
+active-bank bits, the tap busy flag, the OUT_MUTE level and the reset inputs
+are levels whose bits have no order to keep, since no two of their changes
+fall on consecutive edges (a swap flips a bank bit only after a full
+handshake), and the held swap index is stable while it is read, so they keep
+one period.
+
+Run W is ``make`` at 851501e (release 1.1's database, ECO 1, the spare base
+and ECO 2, with release 1.4's constraints as released) in the development
+build. ``make eco2-gray-bound`` then timed run W's final ECO 2 database, which
+the bound does not change, against the patched constraints at SS in both
+modes. Every one of the 64 bits is a path-delay end with the 841 ps bound
+(required time plus library setup), and each meets it. The table gives the
+worst bit of each count; shift mode gives the same figures.
+
+=================  ========  ==========  =========================================
+Count              Slack     Arrival     Worst bit
+=================  ========  ==========  =========================================
+PARITY_COUNT1      +687.1    125.9 ps    count_gray[1]
+SAT_COUNT0         +688.6    123.6 ps    count_gray[3]
+SAT_COUNT1         +680.9    130.5 ps    count_gray[3]
+SWAP_COUNT         +689.1    122.6 ps    count_gray[5]
+=================  ========  ==========  =========================================
+
+Arrival is from the launching flop's clock pin, clock latency left out, as
+the bound counts it. The layout needs no change. ``make
+eco2-gray-bound-bad-input`` builds release 1.4's constraints without the patch
+and runs the same check, which fails on all 64 bits with a bound of 941 ps.
+Sign-off's constraint audit on run W counts 18 exceptions over 1,192
+endpoints, exception 18 covering 64 endpoints in each mode, and finds a reason
+for each.
+
+Run W does not rebuild run U's databases byte for byte. Two builds on that
+machine agree with each other (run W and run X, a release run stopped at
+ECO 1's views, are equal stage for stage through release 1.1's detailed route
+and ECO stage), and run W's
+figures equal run U's to 0.1 ps (release 1.1: setup +82.4 ps, hold +8.2 ps,
+46,740 cells, 6,613.4 um2; release 1.4: setup +81.7 ps, hold +8.2 ps). Its
+LEF abstracts, spare places and nearest leaves (the spare list written
+again equals ``doc/spare_list.csv``) and ECO 2's taken spares are equal. Its
+tap_clk net at the port is not: the models of every release have 13.57 fF
+of input capacitance on tap_clk at SS against 13.65 fF in the views of runs
+L, N, R and S, their tap_clk arcs move by up to 9.7 ps at SS (4.0 ps at TT,
+2.4 ps at FF), and the constraints name another register as the tap_clk
+ports' reference. The spare base's placement digest differs from run R's in
+two rows (y = 22.950 and 55.080 um, fill and decap among the 796 and 238
+instances). The cause was not found; the tools report the same versions, and
+the earlier runs were made on another machine, whose instruction set was not
+recorded. Release 1.4's hand-off views are therefore written again from run
+W's database with the bound in the constraints: the SDCs gain exception 18
+and the new tap_clk reference, the models the tap_clk arcs above, and the
+LEF is unchanged.

@@ -119,6 +119,17 @@ V       e44ea60     Releases 1.1 to 1.4    +81.7    0      +8.2    n/a       0  
                     rebuilt in the
                     development build:
                     equal to run U
+W       851501e     Releases 1.1 to 1.4    +81.7    0      +8.2    n/a       n/a    n/a        47,851
+                    rebuilt on a new
+                    machine: figures
+                    equal to run U's,
+                    tap_clk port and two
+                    rows of fill not
+X       8bd3ce7     Clean make signoff     n/a      n/a    n/a     n/a       n/a    n/a        n/a
+                    stopped at ECO 1's
+                    views by a machine
+                    shutdown; equal to
+                    run W up to there
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Runs M to S have no global route stage, so their area column is empty: ECO 1 added 11
