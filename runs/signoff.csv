@@ -60,11 +60,11 @@ stallion_eq_eco2,bench_workload_start_ns,2887.1
 stallion_eq_eco2,cell_area_um2,6771.99
 stallion_eq_eco2,core_area_um2,19453.5
 stallion_eq_eco2,die_area_um2,20266.5
-stallion_eq_eco2,excepted_endpoints,1064
-stallion_eq_eco2,exceptions,17
+stallion_eq_eco2,excepted_endpoints,1192
+stallion_eq_eco2,exceptions,18
 stallion_eq_eco2,hold_slack_ns,0.00816
 stallion_eq_eco2,latency_spread_cycles,0
-stallion_eq_eco2,max_delays_ns,0.941
+stallion_eq_eco2,max_delays_ns,1.782
 stallion_eq_eco2,period_ns,0.941
 stallion_eq_eco2,power_mw,69.8383
 stallion_eq_eco2,setup_slack_ns,0.081668
