@@ -27,9 +27,11 @@ metal on its spares: the CONTROL register with the output mute and the ID
 revision 0x03. Its placement, fill and clock tree are release 1.3's, and 20
 of the 1,100 spares now serve the fix. Figures come from run S, ``make eco2``
 on run P's database (the flow of commit 57ee944), unless another run is
-named, and the released views of section 9 are written from run W's rebuild
-of that database, which is not byte for byte the same (section 9). Release 1.3 was run P, ``make spares`` at commit 3be24bd (release
-run R, commit 9ffb647); release 1.2 was run M, ECO 1 on release 1.1's
+named. The released views of section 9 are written from run W's rebuild of
+that database, with the Gray count bound of section 8 in the constraints,
+and release run Y (commit 368672b) wrote the same files; that rebuild is not
+byte for byte run S's database (section 9). Release 1.3 was run P, ``make
+spares`` at commit 3be24bd (release run R, commit 9ffb647); release 1.2 was run M, ECO 1 on release 1.1's
 database (release run N, commit ae5285f); release 1.1 was run J, the flow of
 commit e20d42e (release run L, commit 9d2b5c9), and release 1.0 was run D
 (release run E). Figures of the earlier releases are kept where releases are
@@ -736,9 +738,11 @@ marks the file as generated. Sign-off's rebuilt check compares each of them
 with the file that a clean build writes. The committed files are release
 1.4's, which ``make eco2`` wrote into ``eco2/views`` of the build folder from
 the rebuilt ECO 2 database of run W, with the Gray count bound of section 8
-in the constraints. That database is not byte for byte run S's: the
-placement of two rows differs, and so does the tap_clk net at the port
-(13.57 fF against 13.65 fF of input capacitance at SS), so the models'
+in the constraints; release run Y, from a clean checkout on another machine,
+wrote the same six files byte for byte. That database is not byte for byte
+run S's: the placement listing of two rows differs from release 1.3's, and
+so does the tap_clk net at the port (13.57 fF against 13.65 fF of input
+capacitance at SS), so the models'
 tap_clk arcs differ from those written from run S by at most 9.7 ps at SS,
 4.0 ps at TT and 2.4 ps at FF, and the constraints name another register as
 the tap_clk ports' reference. The LEF abstract is unchanged. The table below

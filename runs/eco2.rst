@@ -266,8 +266,8 @@ nearest one (worst at output242), and in the bank control 67 cells are up to
   were the nearest of their kind. For ECO 2 it is a measurement: its figures
   are reported and only a run that measures nothing fails.
 
-8. Gray count bound (runs W and X)
-==================================
+8. Gray count bound (runs W, X and Y)
+=====================================
 
 Release 1.4's crossing constraints bounded every path from dsp_clk to reg_clk,
 the 64 Gray count bits among them, by one dsp_clk period (941 ps) with
@@ -303,7 +303,9 @@ SWAP_COUNT         +689.1    122.6 ps    count_gray[5]
 =================  ========  ==========  =========================================
 
 Arrival is from the launching flop's clock pin, clock latency left out, as
-the bound counts it. The layout needs no change. ``make
+the bound counts it. Release run Y (``make signoff`` from a clean checkout
+of 368672b on another machine, release record) gave the same table to
+0.1 ps. The layout needs no change. ``make
 eco2-gray-bound-bad-input`` builds release 1.4's constraints without the patch
 and runs the same check, which fails on all 64 bits with a bound of 941 ps.
 Sign-off's constraint audit on run W counts 18 exceptions over 1,192
@@ -330,3 +332,21 @@ recorded. Release 1.4's hand-off views are therefore written again from run
 W's database with the bound in the constraints: the SDCs gain exception 18
 and the new tap_clk reference, the models the tap_clk arcs above, and the
 LEF is unchanged.
+
+Run Y was made on a third machine, one with AVX-512 (run W's had none; the
+earlier machine's instruction set was not recorded). It wrote release 1.4's
+six views byte for byte as run W did, and release 1.1's views with a tap_clk
+difference of the same kind from those of run L (13.56 against 13.64 fF of
+input capacitance at SS, arcs up to 9.7 ps later, another reference
+register). Its spare base differs from run R's
+digest in the same two rows, with the same instance counts; no single change
+of one instance's orientation, master or position (up to 20 sites either
+way), and no exchange of two instances' positions, gives run R's digest of
+either row, so more than one instance differs in each. Its rebuilt release
+1.4 database has no SLVT cell on a path with under 20 ps of FF hold slack
+(least 26.0 ps, load_slew2947, BUFx3), where run U's had two, with the same
+worst hold of +8.2 ps. Its 1.25 GHz grade, built beside from the same
+checkout, equals run G5 byte for byte in views and placement digest. So the
+release 1.1 chain, and not the tools as a whole, gives another result on
+these machines; where in that chain the first difference arises was not
+found, since no database of run U is kept.

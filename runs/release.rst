@@ -2,7 +2,101 @@
 Release runs
 =============
 
-1. Release 1.4, runs T and U
+1. Release 1.4 with the Gray count bound, run Y
+==============================================
+
+Release 1.4's layout is unchanged; its constraints gain
+``eco/eco2/gray_bound.patch``, which bounds each of the 64 Gray count bits
+into reg_clk to 841 ps (ECO 2 record, section 8), and its views were written
+again from run W's rebuild. Run Y is ``make signoff`` from a clean checkout
+of 368672b in an empty build folder, beside the locked limits, on 8 OpenROAD
+threads with sign-off at four jobs, on a machine other than run W's. It built
+release 1.1's database, ECO 1, the spare base and ECO 2 in 5,320 s, with the
+1.25 GHz grade beside, and then ran six lanes side by side. The table gives
+the steps.
+
+.. code-block:: text
+
+   build           PASS, 5,320 s
+   command         PASS, 1,652 s   release 1.1's configuration, 30 checks
+   stack           PASS, 3 s
+   floorplan       PASS, 17 s
+   checks          PASS, 349 s
+   scan            PASS, 207 s
+   records         PASS, 210 s
+   views           PASS, 2,149 s
+   eco1_command    PASS, 2,492 s   ECO 1's configuration, 31 checks
+   eco1_checks     PASS, 215 s
+   eco1_views      PASS, 631 s
+   eco1_scan       PASS, 68 s
+   eco1_mutants    PASS, 249 s
+   spares_command  PASS, 1,455 s   the spare configuration, 30 checks
+   spares_table    PASS, 7 s
+   spares_checks   PASS, 280 s
+   spares_wires    PASS, 64 s
+   spares_reach    PASS, 33 s
+   spares_views    PASS, 584 s
+   spares_scan     PASS, 61 s
+   spares_digest   FAIL, 3 s       rows y = 22.950 and 55.080 um differ from run R's
+   eco2_command    FAIL, 1,541 s   31 passed; record: 3 of 20 figures
+   eco2_taken      PASS, 1 s
+   eco2_checks     PASS, 254 s
+   eco2_wires      PASS, 160 s
+   eco2_gray       PASS, 131 s     64 bits, worst +680.9 ps to 841 ps
+   eco2_masks      PASS, 276 s
+   eco2_reach      PASS, 11 s
+   eco2_views      PASS, 583 s
+   eco2_scan       PASS, 70 s
+   eco2_mutants    PASS, 356 s
+   grade_command   PASS, 2,966 s   the grade's configuration, 32 checks
+   grade_table     PASS, 3 s
+   grade_checks    PASS, 280 s
+   grade_slvt      FAIL, 134 s     the bad input passed
+   grade_reach     PASS, 28 s
+   grade_digest    PASS, 17 s
+   grade_views     PASS, 610 s
+   grade_scan      PASS, 89 s
+   grade_records   PASS, 426 s
+
+ECO 2's configuration failed only its record check, on the three figures of
+the constraint audit that the bound adds to: 18 exceptions where run S's
+record has 17, 1,192 excepted endpoints where it has 1,064, and 1.782 where
+it has 0.941 for the sum of the distinct path-delay bounds. Sign-off renews
+a record with ``--record`` after a change that moves its figures; ``signoff
+run signoff/stallion_eq_eco2.toml --only exceptions --record`` on run Y's
+build renewed those three rows of ``runs/signoff.csv`` and no other (commit
+e95e0a8). ``signoff run signoff/stallion_eq_eco2.toml --release`` on run Y's
+build at e95e0a8 then gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  lock         3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        10 of 10 items passed
+   PASS  faults       4 of 4 items passed
+   PASS  record       20 of 20 items passed
+   figures: ... power_mw=69.836 period_ns=0.941 setup_slack_ns=0.081668
+     hold_slack_ns=0.00816 timed_endpoints=25642 exceptions=18
+     excepted_endpoints=1192 max_delays_ns=1.782 latency_spread_cycles=0
+   SIGNOFF PASS stallion_eq_eco2: 32 passed; not applicable: antenna, levels
+
+The built ECO 2 views equal the committed ``handoff/`` files (8bd3ce7), as the
+rebuilt check found, and the Gray count table equals run W's. The grade's
+views and placement digest equal run G5's.
+
+Two steps failed for the cause that the ECO 2 record (section 8) describes:
+the release 1.1 chain rebuilt on this machine, as on run W's, does not equal
+run U's. ``spares_digest`` compares the rebuilt spare base with run R's
+committed digest, and two rows differ. ``grade_slvt`` runs the SLVT hold
+rule on release 1.4's rebuilt database as its bad input, which must fail
+with two SLVT cells under 20 ps of FF hold; the rebuilt database has none
+(least 26.0 ps), so the bad input passed and the step failed. Both steps
+stay as they are and fail on this machine. The whole run took 9,873 s and
+ended with three lanes failed (spares, eco2, grade) and four passed.
+
+2. Release 1.4, runs T and U
 ============================
 
 Release 1.4 is the spare base of release 1.3 with ECO 2 made in metal on its
@@ -57,7 +151,7 @@ The whole run took 8,217 s. The table below gives the steps of the lanes.
    eco2_scan       PASS, 60 s
    eco2_mutants    PASS, 336 s
 
-2. Release 1.3, runs Q and R
+3. Release 1.3, runs Q and R
 ============================
 
 Release 1.3 is release 1.2's database with the spare base (run P, ``make
@@ -139,7 +233,7 @@ byte for byte. The table below gives its steps.
    spares_views    PASS, 643 s
    spares_scan     PASS, 51 s
 
-3. Release 1.2, run N
+4. Release 1.2, run N
 =====================
 
 Release 1.2 is release 1.1's database with ECO 1 (run M, ``make eco1`` at
@@ -191,7 +285,7 @@ busy crossing at 224.2 ps of 941 ps, skew 65.0 ps and mean insertion 332.2 ps
 at SS, views within 1.4 ps. CI (``.ci/run`` from a fresh clone of 3b62706 with
 an empty HOME) passed its six steps in 525 s.
 
-4. Release 1.1, runs K and L
+5. Release 1.1, runs K and L
 ============================
 
 Release 1.1 is run J's flow (commit e20d42e) with its views committed at
@@ -257,7 +351,7 @@ The view read-back's worst difference was 1.4 ps at SS, 1.3 ps at TT and
 1.1 ps at FF (out_data[74]), within 2 ps. Each check failed on each of its
 bad inputs.
 
-5. Release 1.0, run E
+6. Release 1.0, run E
 =====================
 
 Run E is `make signoff` from a clean checkout of commit 4fb7be8, in an empty

@@ -124,12 +124,24 @@ W       851501e     Releases 1.1 to 1.4    +81.7    0      +8.2    n/a       n/a
                     machine: figures
                     equal to run U's,
                     tap_clk port and two
-                    rows of fill not
+                    placement rows not
 X       8bd3ce7     Clean make signoff     n/a      n/a    n/a     n/a       n/a    n/a        n/a
                     stopped at ECO 1's
                     views by a machine
                     shutdown; equal to
                     run W up to there
+Y       368672b     Clean make signoff:    +81.7    0      +8.2    n/a       0      n/a        47,851
+                    ECO 2 failed only
+                    its record (three
+                    constraint-audit
+                    figures);
+                    spares_digest and
+                    grade_slvt failed
+Y       e95e0a8     ECO 2's sign-off       +81.7    0      +8.2    n/a       0      n/a        47,851
+                    --release on run Y's
+                    build with the
+                    renewed record:
+                    SIGNOFF PASS
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Runs M to S have no global route stage, so their area column is empty: ECO 1 added 11

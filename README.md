@@ -22,8 +22,8 @@ spare cells and views.
 
 | Grade | dsp_clk | Release | Commit | Run | Status |
 |---|---|---|---|---|---|
-| 1.0625 GHz | 0.941 ns | 1.4 | 1494093 | U | signed off, release run from a clean checkout |
-| 1.25 GHz | 0.800 ns | 1.5 (candidate) | 7bf7262 | G5 | SIGNOFF PASS on the development build, with `--record` (31 checks) and with `--release` (32 checks, record included); the release run from a clean checkout is not made yet |
+| 1.0625 GHz | 0.941 ns | 1.4 with the Gray count bound | e95e0a8 | Y | ECO 2's configuration SIGNOFF PASS with `--release` (32 checks) on the clean build of release run Y; in that run `spares_digest` and the grade's `grade_slvt` fail (see Status) |
+| 1.25 GHz | 0.800 ns | 1.5 (candidate) | 7bf7262 | G5 | SIGNOFF PASS on the development build, with `--record` (31 checks) and with `--release` (32 checks, record included); in release run Y (clean checkout of 368672b) its configuration passed with `--release` and its views and digest equal G5's, but its `grade_slvt` step failed (see Status) |
 
 Each grade builds from this checkout: `make eco2` builds the 1.0625 GHz grade
 (release 1.1's database, ECO 1, the spare base and ECO 2 in turn) and `make
@@ -138,7 +138,8 @@ gives each run that led to it.
 | 1.2 | ae5285f | N (clean rebuild of release 1.1 and of run M, ECO 1) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks) and ECO 1's (32 checks, lock, frozen and record included); 11 cells added, 0 moved, 28 nets routed again in 92 s; setup +82.3 ps at SS, hold +8.2 ps at FF; 46,751 cells, 6,615.1 um2; 69.8 mW; skew 65.0 ps, insertion 332.2 ps at SS; views within 1.4 ps |
 | 1.3 | 9ffb647 | R (clean rebuild of release 1.1, ECO 1 and run P, the spare base) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31) and the spare configuration's (31, lock, frozen, goals, rebuilt and record included); 1,100 spares added, 0 moved, 104 tie nets routed in 170 s; setup +81.9 ps at SS, hold +8.2 ps at FF; 47,851 cells, 6,772.0 um2; 69.8 mW; reach 19.5 um to a logic spare, 13.7 um from a leaf driver to its second spare flop; views within 1.4 ps |
 | 1.4 | 1494093 | U (clean rebuild of release 1.1, ECO 1, the spare base and run S, ECO 2) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31), the spare configuration's (30) and ECO 2's (32, lock, frozen, goals, faults, rebuilt and record included); 20 spares taken, 0 cells added, removed, resized or moved, 51 nets rerouted in 361 s, 9 masks (metal and vias only); setup +81.7 ps at SS, hold +8.2 ps at FF; OUT_MUTE crossing 353.9 ps of 941 ps; 47,851 cells; 69.8 mW; views within 1.4 ps; clean `make signoff` 8,217 s |
-| 1.5 | not released (candidate 7bf7262) | G5 (development build, not a clean checkout) | the 1.25 GHz grade: SIGNOFF PASS on the development build with `--record` (31 checks) and `--release` (32 checks); setup +17.8 ps at SS, hold +7.1 ps at FF; 83.61 mW; IR VDD 2.57%, VSS 2.77%; the release run (`make signoff` from a clean checkout, five configurations) is still to be made |
+| 1.4 with the Gray count bound | e95e0a8 | Y (clean rebuild of releases 1.1 to 1.4 and of the grade; ECO 2's sign-off again after its record was renewed) | SIGNOFF PASS with `--release` for ECO 2's configuration (32 checks, lock, frozen, goals, faults, rebuilt and record included), and in run Y for release 1.1's (30), ECO 1's (31) and the spare configuration's (30); layout unchanged; each of the 64 Gray count bits bounded to 841 ps, worst +680.9 ps (130.5 ps arrival); setup +81.7 ps at SS, hold +8.2 ps at FF; views rewritten (tap_clk arcs up to 9.7 ps, exception 18); `spares_digest` and `grade_slvt` fail |
+| 1.5 | not released (candidate 7bf7262) | G5 (development build, not a clean checkout) | the 1.25 GHz grade: SIGNOFF PASS on the development build with `--record` (31 checks) and `--release` (32 checks); setup +17.8 ps at SS, hold +7.1 ps at FF; 83.61 mW; IR VDD 2.57%, VSS 2.77%; release run Y (`make signoff` from a clean checkout of 368672b, five configurations): the grade's configuration SIGNOFF PASS with `--release` (32 checks), `grade_slvt` failed, so not released |
 
 Release 1.0, 1.1, 1.2 and 1.3 stay buildable from their commits: `git
 checkout 4fb7be8`, `git checkout 9d2b5c9`, `git checkout ae5285f` or `git
@@ -152,24 +153,59 @@ writes them again.
 
 ## Status
 
+**Release 1.4 with the Gray count bound is signed off for ECO 2's
+configuration: SIGNOFF PASS with `--release` (32 checks) on the clean build
+of release run Y, commit e95e0a8; `make signoff` as a whole does not pass on
+this machine.** Release 1.4's crossing constraints bounded the 64 Gray count
+bits into reg_clk by one dsp_clk period only, which does not keep the order
+of two count steps on consecutive edges (Stallion-EQ Specification, section
+19.4). `eco/eco2/gray_bound.patch`, applied after ECO 2's patches, bounds
+each bit from its flop's clock pin to 841 ps, with its reason (integration
+notes, section 8, exception 18). The layout needed no change: every bit
+meets the bound in both modes at SS, worst +680.9 ps (SAT_COUNT1 bit 3, 130.5
+ps), and `make eco2-gray-bound-bad-input` fails all 64 bits under release
+1.4's constraints without the patch (runs W and Y). The hand-off views were
+written again with the bound (8bd3ce7). Run Y, `make signoff` from a clean
+checkout of 368672b, built every configuration in 5,320 s; its ECO 2 sign-off
+failed only the record check, on the three figures that the bound adds to
+(18 exceptions, 1,192 endpoints), so `--only exceptions --record` renewed
+those rows (e95e0a8) and `--release` on run Y's build then passed. Release
+1.1's, ECO 1's, the spare and the grade's configurations passed with
+`--release` in run Y itself. Two of its steps fail and stay in:
+`spares_digest`, since two rows of the rebuilt spare base differ from run
+R's committed digest, and the grade's `grade_slvt`, whose bad input, release
+1.4's rebuilt database, no longer has the two SLVT cells under 20 ps of FF
+hold that it was written for (least 26.0 ps). Both come from one cause that
+was not found: release 1.1's chain rebuilt on the machines of runs W and Y
+is not run U's, though every sign-off figure equals run U's to 0.1 ps and
+the grade rebuilds run G5 byte for byte (ECO 2 record, section 8; release
+record, section 1).
+
 **Release 1.5, the 1.25 GHz grade, is closed on the development build and not
 yet released.** Run G5 (`make grade` at 7bf7262) gave SIGNOFF PASS
 with `--record` for `signoff/stallion_eq_1250.toml` (31 checks, faults
 5 of 5) and then with `--release` (32 checks, the record included), and the
 grade's own checks passed with their bad inputs. Setup
 closed at 0.800 ns without an RTL patch of the grade; the three-attempt rule
-did not come into play. `make signoff` from a clean checkout, which builds and
-signs off all five configurations, has not been run on this commit, so
-release 1.5 is not signed off. Run V rebuilt releases 1.1 to 1.4 in the
+did not come into play. In release run Y, `make signoff` from a clean
+checkout of 368672b, the grade rebuilt run G5's views and placement digest
+byte for byte and its configuration passed with `--release` (32 checks),
+but its `grade_slvt` step failed on its bad input (above), so release 1.5 is
+not signed off. Run V rebuilt releases 1.1 to 1.4 in the
 development build beside the grade (release 1.1's stages with the flow of
 6b98772, ECO 1, the spare base and ECO 2 with that of e44ea60): every final
 database, DEF and netlist equals release run U's byte for byte, and the views
-equal `handoff/`. The later changes to the global-route and ECO stage scripts
-(7bf7262) leave release 1.1's settings off and were not rebuilt for it.
+equal `handoff/` as it was then. The later changes to the global-route and
+ECO stage scripts (7bf7262) leave release 1.1's settings off. Rebuilt with
+them on other machines (runs W and Y), release 1.1's chain differs from run
+U's, as the release 1.4 paragraph above says; whether those changes or the
+machine cause it was not settled, though read line by line the changed code
+does nothing different under release 1.1's settings.
 
 
-**Release 1.4 is signed off: SIGNOFF PASS with `--release` for all four
-configurations, release run U, commit 1494093.** `make signoff` from a clean
+**Release 1.4 as first released, without the Gray count bound, was signed
+off with `--release` for all four configurations in release run U, commit
+1494093.** `make signoff` from a clean
 checkout of 1494093 in an empty build folder, with the locked limits beside
 it, rebuilt release 1.1's database, ECO 1 on it, the spare base on that and
 ECO 2 on the spare base, and passed every step in 8,217 s (build 4,921 s):
@@ -208,7 +244,7 @@ are in those commits.
 The hand-off views are committed under `handoff/`, each marked as generated by
 `flow/views.tcl`. They are release 1.4's, written from run W's rebuild of its
 database with the Gray count bound in the constraints, and ECO 2's `rebuilt`
-check requires a clean build to write the same files. The LEF abstract equals
+check requires a clean build to write the same files; release run Y's did. The LEF abstract equals
 release 1.3's. Against the views written from run S, the constraints gain the
 bound and name another tap_clk reference register, and the timing models
 differ in the tap_clk arcs only, by at most 9.7 ps at SS (run W does not
@@ -232,8 +268,20 @@ resets, scan, exceptions, views and the stack set-up for the chip team.
 
 Not checked, or resting on estimates:
 
-- The 1.25 GHz grade: the release run from a clean checkout has not been
-  made, so release 1.5 is not signed off. The drop by layer was not measured
+- Rebuilds on the machines of runs W and Y do not give run U's release 1.1
+  chain byte for byte: the tap_clk net at the port (13.57 against 13.65 fF
+  at SS, model arcs up to 9.7 ps apart), two rows of the spare base's
+  placement listing, and the FF hold slack of a few SLVT cells differ, while
+  every sign-off figure equals run U's to 0.1 ps. The cause was not found.
+  `make spares-digest-check` therefore fails against run R's digest, so the
+  rebuilt spare base is not shown equal to release 1.3's in those two rows,
+  and `make grade-slvt-hold-bad-input` fails because its bad input no longer
+  has an SLVT cell under the floor. Both stay in and fail.
+- The Gray count check (`make eco2-gray-bound`) needs the routed ECO 2
+  database, so CI does not run it; `make signoff` does.
+- The 1.25 GHz grade: release run Y built it from a clean checkout and its
+  configuration passed with `--release`, but its `grade_slvt` step failed
+  (above), so release 1.5 is not signed off. The drop by layer was not measured
   (a solve of the project's own with the database's layer resistances gave
   about 48 times sign-off's drop and was not used); the VSS drop fell less
   than VDD's with the new grid (2.88 to 2.77%) for a reason not analysed.
