@@ -3,7 +3,7 @@ Release runs
 =============
 
 1. Release 1.4 with the Gray count bound, run Y
-==============================================
+===============================================
 
 Release 1.4's layout is unchanged; its constraints gain
 ``eco/eco2/gray_bound.patch``, which bounds each of the 64 Gray count bits
