@@ -50,7 +50,7 @@ run R at 9ffb647) are given where ECO 2 changed them.
 | dsp_clk skew | at most 80 ps over every sink, macros up to 40 ps early within it | 65.1 ps over all sinks at SS (release 1.3 65.0), 38.3 ps at FF (39.2) | `make eco2-checks`, run S |
 | dsp_clk insertion delay | 350 ps, window 320 to 350 ps at SS | 332.2 ps mean at SS (332.3) | `make eco2-checks`, run S |
 | Ports against neighbour clocks | no negative slack; neighbours at 350 ps at SS and at 350 ps times the FF-to-SS insertion ratio at FF | pass at SS and FF | `make eco2-checks`, run S |
-| Crossings | bounded to one dsp_clk period, each Gray count bit into reg_clk to 841 ps | Gray count bits at most 130.5 ps of 841 ps at SS (slack +680.9 ps, SAT_COUNT1 bit 3) in func and shift, all 64 bits bounded; the OUT_MUTE crossing 353.9 ps of 941 ps, the tap busy crossing 224.4 ps; every crossing has its listed scheme | `make eco2-gray-bound`, run W; `make eco2-timing-table`, signoff `crossings`, run S |
+| Crossings | bounded to one dsp_clk period, each Gray count bit into reg_clk to 841 ps | Gray count bits at most 130.5 ps of 841 ps at SS (slack +680.9 ps, SAT_COUNT1 bit 3) in func and shift, all 64 bits bounded; the OUT_MUTE crossing 353.9 ps of 941 ps, the tap busy crossing 224.4 ps; every crossing has its listed scheme | `make eco2-gray-bound`, runs W and Y; `make eco2-timing-table`, signoff `crossings`, run S |
 | SLVT share | at most 32% of cells | 1.3% | `make eco2-checks`, run S |
 | Strap share | at most 25% of M6 and of M7 tracks | M6 21.8%, M7 14.3% | `make eco2-checks`, run S |
 | Static IR drop | at most 3% per rail | VDD 2.64%, VSS 2.43% | signoff `ir`, run S, 69.8 mW |
