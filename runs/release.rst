@@ -2,8 +2,8 @@
 Release runs
 =============
 
-1. Release 1.4 with the Gray count bound, run Y
-===============================================
+1. Release 1.4 with the Gray count bound, runs Y and Z
+======================================================
 
 Release 1.4's layout is unchanged; its constraints gain
 ``eco/eco2/gray_bound.patch``, which bounds each of the 64 Gray count bits
@@ -95,6 +95,68 @@ with two SLVT cells under 20 ps of FF hold; the rebuilt database has none
 (least 26.0 ps), so the bad input passed and the step failed. Both steps
 stay as they are and fail on this machine. The whole run took 9,873 s and
 ended with three lanes failed (spares, eco2, grade) and four passed.
+
+Run Z is ``make signoff`` from a clean checkout of e95e0a8, with the renewed
+record, in another empty build folder on the same machine, with the same
+settings. Its build took 5,250 s. Release 1.1's, ECO 1's, the spare base's
+and ECO 2's final databases equal run Y's byte for byte; the grade's final
+DEF, netlist and GDS equal run Y's, and its databases from global routing
+on differ in their binary only. ECO 2's configuration passed in the lane:
+
+.. code-block:: text
+
+   SIGNOFF PASS stallion_eq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS stallion_eq_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS stallion_eq_spares: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS stallion_eq_eco2: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS stallion_eq_1250: 32 passed; not applicable: antenna, levels
+
+The steps of run Z:
+
+.. code-block:: text
+
+   build           PASS, 5,250 s
+   command         PASS, 1,649 s
+   stack           PASS, 3 s
+   floorplan       PASS, 22 s
+   checks          PASS, 342 s
+   scan            PASS, 212 s
+   records         PASS, 259 s
+   views           PASS, 2,133 s
+   eco1_command    PASS, 2,528 s
+   eco1_checks     PASS, 258 s
+   eco1_views      PASS, 670 s
+   eco1_scan       PASS, 100 s
+   eco1_mutants    PASS, 300 s
+   spares_command  PASS, 1,458 s
+   spares_table    PASS, 5 s
+   spares_checks   PASS, 262 s
+   spares_wires    PASS, 64 s
+   spares_reach    PASS, 35 s
+   spares_views    PASS, 648 s
+   spares_scan     PASS, 84 s
+   spares_digest   FAIL, 2 s       the same two rows as run Y
+   eco2_command    PASS, 1,552 s   32 checks, record 20 of 20
+   eco2_taken      PASS, 0 s
+   eco2_checks     PASS, 226 s
+   eco2_wires      PASS, 169 s
+   eco2_gray       PASS, 115 s     64 bits, worst +680.9 ps to 841 ps
+   eco2_masks      PASS, 329 s
+   eco2_reach      PASS, 11 s
+   eco2_views      PASS, 679 s
+   eco2_scan       PASS, 84 s
+   eco2_mutants    PASS, 409 s
+   grade_command   PASS, 3,120 s
+   grade_table     PASS, 3 s
+   grade_checks    PASS, 315 s
+   grade_slvt      FAIL, 154 s     the bad input passed, as in run Y
+   grade_reach, grade_digest, grade_views, grade_scan and grade_records
+                   had not ended when this record was written
+So the spare lane failed on ``spares_digest`` and the grade lane on
+``grade_slvt``, as in run Y, and every other lane passed.
+
+CI (``.ci/run`` from a fresh clone of 6ee0a88 with an empty HOME) passed its
+nine steps in 1,311 s beside run Z's build.
 
 2. Release 1.4, runs T and U
 ============================

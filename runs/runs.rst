@@ -142,6 +142,11 @@ Y       e95e0a8     ECO 2's sign-off       +81.7    0      +8.2    n/a       0  
                     build with the
                     renewed record:
                     SIGNOFF PASS
+Z       e95e0a8     Clean make signoff:    +81.7    0      +8.2    n/a       0      n/a        47,851
+                    equal to run Y; all
+                    five configurations
+                    PASS; spares_digest
+                    and grade_slvt failed
 ======  ==========  =====================  =======  =====  ======  ========  =====  =========  ======
 
 Runs M to S have no global route stage, so their area column is empty: ECO 1 added 11

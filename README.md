@@ -22,7 +22,7 @@ spare cells and views.
 
 | Grade | dsp_clk | Release | Commit | Run | Status |
 |---|---|---|---|---|---|
-| 1.0625 GHz | 0.941 ns | 1.4 with the Gray count bound | e95e0a8 | Y | ECO 2's configuration SIGNOFF PASS with `--release` (32 checks) on the clean build of release run Y; in that run `spares_digest` and the grade's `grade_slvt` fail (see Status) |
+| 1.0625 GHz | 0.941 ns | 1.4 with the Gray count bound | e95e0a8 | Z | ECO 2's configuration SIGNOFF PASS with `--release` (32 checks) in release run Z, a clean `make signoff`, as in release run Y's build; in both runs `spares_digest` and the grade's `grade_slvt` fail (see Status) |
 | 1.25 GHz | 0.800 ns | 1.5 (candidate) | 7bf7262 | G5 | SIGNOFF PASS on the development build, with `--record` (31 checks) and with `--release` (32 checks, record included); in release run Y (clean checkout of 368672b) its configuration passed with `--release` and its views and digest equal G5's, but its `grade_slvt` step failed (see Status) |
 
 Each grade builds from this checkout: `make eco2` builds the 1.0625 GHz grade
@@ -138,7 +138,7 @@ gives each run that led to it.
 | 1.2 | ae5285f | N (clean rebuild of release 1.1 and of run M, ECO 1) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks) and ECO 1's (32 checks, lock, frozen and record included); 11 cells added, 0 moved, 28 nets routed again in 92 s; setup +82.3 ps at SS, hold +8.2 ps at FF; 46,751 cells, 6,615.1 um2; 69.8 mW; skew 65.0 ps, insertion 332.2 ps at SS; views within 1.4 ps |
 | 1.3 | 9ffb647 | R (clean rebuild of release 1.1, ECO 1 and run P, the spare base) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31) and the spare configuration's (31, lock, frozen, goals, rebuilt and record included); 1,100 spares added, 0 moved, 104 tie nets routed in 170 s; setup +81.9 ps at SS, hold +8.2 ps at FF; 47,851 cells, 6,772.0 um2; 69.8 mW; reach 19.5 um to a logic spare, 13.7 um from a leaf driver to its second spare flop; views within 1.4 ps |
 | 1.4 | 1494093 | U (clean rebuild of release 1.1, ECO 1, the spare base and run S, ECO 2) | SIGNOFF PASS with `--release` for release 1.1's configuration (30 checks), ECO 1's (31), the spare configuration's (30) and ECO 2's (32, lock, frozen, goals, faults, rebuilt and record included); 20 spares taken, 0 cells added, removed, resized or moved, 51 nets rerouted in 361 s, 9 masks (metal and vias only); setup +81.7 ps at SS, hold +8.2 ps at FF; OUT_MUTE crossing 353.9 ps of 941 ps; 47,851 cells; 69.8 mW; views within 1.4 ps; clean `make signoff` 8,217 s |
-| 1.4 with the Gray count bound | e95e0a8 | Y (clean rebuild of releases 1.1 to 1.4 and of the grade; ECO 2's sign-off again after its record was renewed) | SIGNOFF PASS with `--release` for ECO 2's configuration (32 checks, lock, frozen, goals, faults, rebuilt and record included), and in run Y for release 1.1's (30), ECO 1's (31) and the spare configuration's (30); layout unchanged; each of the 64 Gray count bits bounded to 841 ps, worst +680.9 ps (130.5 ps arrival); setup +81.7 ps at SS, hold +8.2 ps at FF; views rewritten (tap_clk arcs up to 9.7 ps, exception 18); `spares_digest` and `grade_slvt` fail |
+| 1.4 with the Gray count bound | e95e0a8 | Z (clean rebuild of releases 1.1 to 1.4 and of the grade, equal to run Y's at 368672b) | SIGNOFF PASS with `--release` for ECO 2's configuration (32 checks, lock, frozen, goals, faults, rebuilt and record included), release 1.1's (30), ECO 1's (31) and the spare configuration's (30); layout unchanged; each of the 64 Gray count bits bounded to 841 ps, worst +680.9 ps (130.5 ps arrival); setup +81.7 ps at SS, hold +8.2 ps at FF; views rewritten (tap_clk arcs up to 9.7 ps, exception 18); `spares_digest` and `grade_slvt` fail |
 | 1.5 | not released (candidate 7bf7262) | G5 (development build, not a clean checkout) | the 1.25 GHz grade: SIGNOFF PASS on the development build with `--record` (31 checks) and `--release` (32 checks); setup +17.8 ps at SS, hold +7.1 ps at FF; 83.61 mW; IR VDD 2.57%, VSS 2.77%; release run Y (`make signoff` from a clean checkout of 368672b, five configurations): the grade's configuration SIGNOFF PASS with `--release` (32 checks), `grade_slvt` failed, so not released |
 
 Release 1.0, 1.1, 1.2 and 1.3 stay buildable from their commits: `git
@@ -154,9 +154,9 @@ writes them again.
 ## Status
 
 **Release 1.4 with the Gray count bound is signed off for ECO 2's
-configuration: SIGNOFF PASS with `--release` (32 checks) on the clean build
-of release run Y, commit e95e0a8; `make signoff` as a whole does not pass on
-this machine.** Release 1.4's crossing constraints bounded the 64 Gray count
+configuration: SIGNOFF PASS with `--release` (32 checks) in release run Z,
+`make signoff` from a clean checkout of e95e0a8; `make signoff` as a whole
+does not pass on this machine (two own steps, below).** Release 1.4's crossing constraints bounded the 64 Gray count
 bits into reg_clk by one dsp_clk period only, which does not keep the order
 of two count steps on consecutive edges (Stallion-EQ Specification, section
 19.4). `eco/eco2/gray_bound.patch`, applied after ECO 2's patches, bounds
@@ -169,9 +169,10 @@ written again with the bound (8bd3ce7). Run Y, `make signoff` from a clean
 checkout of 368672b, built every configuration in 5,320 s; its ECO 2 sign-off
 failed only the record check, on the three figures that the bound adds to
 (18 exceptions, 1,192 endpoints), so `--only exceptions --record` renewed
-those rows (e95e0a8) and `--release` on run Y's build then passed. Release
-1.1's, ECO 1's, the spare and the grade's configurations passed with
-`--release` in run Y itself. Two of its steps fail and stay in:
+those rows (e95e0a8) and `--release` on run Y's build then passed. Run Z,
+`make signoff` from a clean checkout of e95e0a8, rebuilt every release
+database byte for byte as run Y and passed all five configurations with
+`--release` in its lanes (release record, section 1). In both runs two own steps fail and stay in:
 `spares_digest`, since two rows of the rebuilt spare base differ from run
 R's committed digest, and the grade's `grade_slvt`, whose bad input, release
 1.4's rebuilt database, no longer has the two SLVT cells under 20 ps of FF
