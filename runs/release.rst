@@ -152,6 +152,7 @@ The steps of run Z:
    grade_slvt      FAIL, 154 s     the bad input passed, as in run Y
    grade_reach, grade_digest, grade_views, grade_scan and grade_records
                    had not ended when this record was written
+
 So the spare lane failed on ``spares_digest`` and the grade lane on
 ``grade_slvt``, as in run Y, and every other lane passed.
 
