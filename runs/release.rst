@@ -150,11 +150,15 @@ The steps of run Z:
    grade_table     PASS, 3 s
    grade_checks    PASS, 315 s
    grade_slvt      FAIL, 154 s     the bad input passed, as in run Y
-   grade_reach, grade_digest, grade_views, grade_scan and grade_records
-                   had not ended when this record was written
+   grade_reach     PASS, 33 s
+   grade_digest    PASS, 19 s
+   grade_views     PASS, 788 s
+   grade_scan      PASS, 99 s
+   grade_records   PASS, 493 s
 
 So the spare lane failed on ``spares_digest`` and the grade lane on
-``grade_slvt``, as in run Y, and every other lane passed.
+``grade_slvt``, as in run Y, and the other five lanes passed. The whole run
+took 10,274 s.
 
 CI (``.ci/run`` from a fresh clone of 6ee0a88 with an empty HOME) passed its
 nine steps in 1,311 s beside run Z's build.
