@@ -157,7 +157,7 @@ The steps of run Z:
    grade_records   PASS, 493 s
 
 So the spare lane failed on ``spares_digest`` and the grade lane on
-``grade_slvt``, as in run Y, and the other five lanes passed. The whole run
+``grade_slvt``, as in run Y, and the build and the other four lanes passed. The whole run
 took 10,274 s.
 
 CI (``.ci/run`` from a fresh clone of 6ee0a88 with an empty HOME) passed its
